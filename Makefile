@@ -79,9 +79,15 @@ faults: imgpipe_mini-start
 bench:
 	BENCH_BUILD_DIR=$(BUILD)/bench bash $(CASES)/imgpipe/bench/run.sh
 
-# one pass of the tool on the start, with its reroute
-RECOVER_ARGS ?=
-%-recover: %-start
+# reroute noise on the nets that the best physical candidates touch, three unedited reroutes
+%-noise: %-check
+	bin/legrandite noise $(CASES)/imgpipe/pass/$*.toml --nets $(BUILD)/$*/check/physical_nets.txt \
+	  --out $(abspath $(BUILD)/$*/noise)
+
+# one pass of the tool on the start, with its reroute; ROUTE=0 gives the Vt stage alone
+ROUTE ?= 1
+RECOVER_ARGS ?= $(if $(filter 1,$(ROUTE)),--noise $(BUILD)/$*/noise/noise.txt --nets $(BUILD)/$*/check/physical_nets.txt,--no-route)
+%-recover: %-start $(if $(filter 1,$(ROUTE)),%-noise)
 	bin/legrandite recover $(CASES)/imgpipe/pass/$*.toml --out $(abspath $(BUILD)/$*/result) $(RECOVER_ARGS)
 
 # the result's GDS, streamed from its DEF as the flow does
@@ -107,5 +113,5 @@ SIGNOFF_ONLY ?=
 CI_CHECKS := design,structure,equiv,frozen,crossings,placement,macros,grid,routing,power,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 ci-block:
 	$(MAKE) imgpipe_mini-signoff-start SIGNOFF_ONLY=$(CI_CHECKS)
-	$(MAKE) imgpipe_mini-signoff-result SIGNOFF_ONLY=$(CI_CHECKS) RECOVER_ARGS=--no-route
+	$(MAKE) imgpipe_mini-signoff-result SIGNOFF_ONLY=$(CI_CHECKS) ROUTE=0
 	$(MAKE) imgpipe_mini-judge

@@ -102,6 +102,8 @@ environment variables (``$FLOW_HOME``) are expanded. An unknown key is an error.
    noise_report = ""                   # a report of 'legrandite noise', read for noise_ps and the wirelength limit
    noise_radius_um = 10.0              # how far a touched net reaches endpoints
    batch_nets = 200                    # touched nets in one physical batch
+   rerouted_nets = 200                 # touched nets in the whole physical stage
+   net_set = ""                        # the noise run's net list; physical moves touch no other net
    batch_cells = 2000                  # cells in one Vt batch
    physical = true                     # false: the Vt stage alone
    workers = 0                         # 0: one per mode and corner
@@ -299,7 +301,10 @@ The pass
    slack through the cell over all scenarios.
 
 3. Select the physical moves. Downsizes and buffer removals are chosen greedily, highest score first,
-   in batches of at most ``batch_nets`` touched nets, against the physical floors. A buffer is removed
+   in batches of at most ``batch_nets`` touched nets, against the physical floors, until the stage
+   touches ``rerouted_nets`` nets in all. Where ``net_set`` names the noise run's net list, a move
+   that would touch any other net is left alone, so that the stage reroutes only nets whose noise was
+   measured. Replayed lines are the list's own moves and are held to neither. A buffer is removed
    for the leakage that it saves and for the setup slack that it frees for later Vt swaps. A hold
    buffer in front of a macro pin is removed only where hold has room at every corner. Each batch is
    applied in the workers and re-timed. The largest contributors on every failing path are backed
@@ -467,6 +472,13 @@ Reason codes:
      - applied, then backed out after a failed route or extraction check
    * - ``stage_dropped``
      - the physical stage was dropped as a whole
+   * - ``outside_net_set``
+     - a physical move would touch a net outside ``net_set``
+   * - ``net_budget``
+     - the move would take the physical stage past ``rerouted_nets`` touched nets
+   * - ``shared_net``
+     - a physical move on a net that another physical move of the stage already touches; one move a
+       net keeps every back-out independent of the others
    * - ``not_reached``
      - the pass ended before the candidate was tried
 
@@ -487,12 +499,13 @@ Commands
    * - ``legrandite check CONFIG [--out DIR]``
      - validates the inputs and prints the start figures of each scenario. With ``--out`` it also
        writes ``summary.txt`` and ``physical_nets.txt``, the nets that the best-scored physical
-       candidates would touch, up to ``batch_nets`` of them
-   * - ``legrandite recover CONFIG --out DIR [--no-route] [--noise REPORT]``
+       candidates would touch, up to ``rerouted_nets`` of them
+   * - ``legrandite recover CONFIG --out DIR [--no-route] [--noise REPORT] [--nets FILE]``
      - runs one pass. ``--no-route`` gives the Vt-only result on the start's wiring. ``--noise`` names
        the noise report whose guard and wirelength limit the physical stage takes, in place of
-       ``options.noise_report``
-   * - ``legrandite replay CONFIG --changes FILE --out DIR [--no-pass]``
+       ``options.noise_report``, and ``--nets`` the net list of that noise run, in place of
+       ``options.net_set``
+   * - ``legrandite replay CONFIG --changes FILE --out DIR [--no-pass] [--nets FILE]``
      - replays a change list, then runs a pass unless ``--no-pass`` is given
    * - ``legrandite noise CONFIG --nets FILE --out DIR``
      - reroutes the listed nets unedited three times from the start, varying the router, and reports
@@ -530,7 +543,8 @@ take a block through these steps, each in a fresh process:
 
 1. Run sign-off on the start, and compare the start figures of ``legrandite check`` with it.
 2. Run ``legrandite check CONFIG --out DIR`` for ``physical_nets.txt``.
-3. Run ``legrandite noise`` on those nets, and name its report as ``noise_report``.
+3. Run ``legrandite noise`` on those nets, and name its report as ``noise_report`` and the net list as
+   ``net_set`` (or give both on the command line).
 4. Run ``legrandite recover``.
 5. Run ``legrandite noise`` on the pass's ``rerouted_nets.txt``. This run sets the wirelength limit of
    the layout bar. If its slack loss is larger than the guard that the pass used, repeat steps 4 and 5

@@ -25,12 +25,15 @@ def parser() -> argparse.ArgumentParser:
     recover.add_argument("--no-route", action="store_true", help="Vt stage only, on the start's wiring")
     recover.add_argument("--noise", type=Path, help="noise report to take the physical guard from, "
                                                     "in place of options.noise_report")
+    recover.add_argument("--nets", type=Path, help="the noise run's net list; physical moves touch no other net "
+                                                   "(in place of options.net_set)")
 
     replay = commands.add_parser("replay", help="replay a change list, then run a pass")
     replay.add_argument("config", type=Path)
     replay.add_argument("--changes", type=Path, required=True)
     replay.add_argument("--out", type=Path, required=True)
     replay.add_argument("--no-pass", action="store_true", help="stop after the replayed changes")
+    replay.add_argument("--nets", type=Path, help="the noise run's net list, as for recover")
 
     noise = commands.add_parser("noise", help="reroute a set of nets unedited and report the spread")
     noise.add_argument("config", type=Path)
@@ -61,15 +64,21 @@ def _one_line(error: Exception) -> str:
 def load_config(arguments):
     """Loads the configuration; a noise report it names may not exist yet where the command reads none."""
     noise = getattr(arguments, "noise", None)
-    needs_report = arguments.command in ("recover", "replay") and noise is None
-    if needs_report:
+    nets = getattr(arguments, "nets", None)
+    # A file given on the command line stands in for the configured one, which may not exist yet.
+    lenient_keys = set()
+    if arguments.command not in ("recover", "replay") or noise is not None:
+        lenient_keys.add("options.noise_report")
+    if arguments.command in ("check", "noise") or nets is not None:
+        lenient_keys.add("options.net_set")
+    if not lenient_keys:
         return configuration.load(arguments.config)
 
-    # The loader insists on every named file, so let a missing noise report through and drop it.
+    # The loader insists on every named file, so let a missing one through and drop it.
     original = configuration._Reader.file
 
     def lenient(reader, value, where):
-        if where == "options.noise_report":
+        if where in lenient_keys:
             try:
                 return original(reader, value, where)
             except InputError:
@@ -86,6 +95,12 @@ def load_config(arguments):
             raise InputError(f"{noise}: noise report not found")
         config.options.noise_report = noise.resolve()
     return config
+
+
+def _net_set(config, arguments):
+    nets = getattr(arguments, "nets", None)
+    if arguments.command in ("recover", "replay") and nets is not None:
+        config.options.net_set = nets.resolve()
 
 
 def run(arguments) -> int:
@@ -111,9 +126,11 @@ def run(arguments) -> int:
         return noise(config, arguments.nets, out)
 
     from legrandite import recover
+    _net_set(config, arguments)
     if arguments.command == "recover":
         command = f"recover {arguments.config}" + (" --no-route" if arguments.no_route else "")
         command += f" --noise {arguments.noise}" if arguments.noise else ""
+        command += f" --nets {arguments.nets}" if arguments.nets else ""
         return recover.run(config, out, route=not arguments.no_route, command=command)
     return recover.run(config, out, route=True, command=f"replay {arguments.config} --changes {arguments.changes}",
                        replay_file=arguments.changes, replay_only=arguments.no_pass)
@@ -146,7 +163,7 @@ def check(config, out: Path, keep: bool = False) -> int:
         unannotated = run.session.unannotated()
         if keep:
             progress.enter("physical nets")
-            nets = physical_nets(run, config.options.batch_nets)
+            nets = physical_nets(run, config.options.rerouted_nets)
     finally:
         run.session.close()
         progress.enter_none()

@@ -548,6 +548,9 @@ class Pass:
         session.physical = rules
         kind = ReplayStage if replayed else Stage
         stage = kind(session, "physical", rules.floors, guard, config.options.batch_nets)
+        if not replayed:
+            moves = self.inside_net_set(moves)
+            stage.total_nets = config.options.rerouted_nets
         stage.run(moves)
         self.merge(moves, stage="physical")
         applied = [candidate for candidate in moves if candidate.state == "applied"]
@@ -608,6 +611,22 @@ class Pass:
                 candidate.decide("backed_out", f"backed_out_{violation.check}", violation.scenario, violation.slack_ps)
                 session.record_back_out(candidate, violation)
             self.progress.say(f"{len(blamed)} moves backed out; routing again")
+
+    def inside_net_set(self, moves: list[Candidate]) -> list[Candidate]:
+        """Leaves alone the moves that would touch a net outside the noise run's net set."""
+        if self.config.options.net_set is None:
+            return moves
+        from legrandite import noise
+        allowed = {plain(net) for net in noise.read_nets(self.config.options.net_set)}
+        inside = []
+        for candidate in moves:
+            if {plain(net) for net in candidate.nets} <= allowed:
+                inside.append(candidate)
+            else:
+                candidate.decide("left", "outside_net_set")
+        self.progress.say(f"{len(inside)} of {len(moves)} physical moves touch only the {len(allowed)} nets "
+                          f"of {self.config.options.net_set}")
+        return inside
 
     def extract(self, physical, odb: Path, folder: Path) -> dict[str, Path]:
         with ThreadPoolExecutor(max_workers=min(4, len(self.config.corners))) as executor:
@@ -829,7 +848,7 @@ class PhysicalRules:
         nets = set(candidate.nets)
         # One move to a net per stage keeps every back-out independent of the others.
         if nets & (self.touched | used_nets):
-            return "not_reached", None, None
+            return "shared_net", None, None
         reached = self.reach.endpoints(sorted(nets))
         candidate.reached = reached
         for pin in sorted(reached - self.reached):

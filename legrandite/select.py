@@ -23,6 +23,8 @@ class Stage:
         self.guard_ps = guard_ps
         self.limit = limit
         self.applied: list[Candidate] = []
+        # the most nets that the stage may touch in all, or None
+        self.total_nets: int | None = None
         self.batches = 0
         self.back_outs = 0
 
@@ -47,7 +49,7 @@ class Stage:
                         self.session.physical.note(candidate)
                     break
                 reason, scenario, slack = refusal
-                if reason == "not_reached" or not self.next_target(candidate):
+                if reason in ("not_reached", "shared_net") or not self.next_target(candidate):
                     candidate.decide("left", reason, scenario, slack)
                     break
         return batch, rest
@@ -55,7 +57,12 @@ class Stage:
     def full(self, batch, used_nets, candidate) -> bool:
         if self.name == "vt":
             return len(batch) >= self.limit
+        if self.total_nets is not None and len(self.touched() | used_nets | set(candidate.nets)) > self.total_nets:
+            return True
         return len(used_nets | set(candidate.nets)) > self.limit and bool(batch)
+
+    def touched(self) -> set[str]:
+        return {net for candidate in self.applied if candidate.state == "applied" for net in candidate.nets}
 
     def refuse(self, candidate: Candidate, used_nets: set[str]):
         if self.name == "physical":
@@ -99,10 +106,18 @@ class Stage:
             retry = self.settle(batch)
             self.applied += [candidate for candidate in batch if candidate.state == "applied"]
             pending += retry
+            if self.total_nets is not None and len(self.touched()) >= self.total_nets:
+                break
             if pending:
                 # Only the head of the queue is timed afresh; the rest is refreshed as it comes up.
                 pending.sort(key=lambda candidate: -candidate.score)
                 self.session.refresh(pending[:REFRESH_BATCHES * self.limit])
+
+        # Moves that no longer fit the stage's net budget
+        if self.total_nets is not None:
+            for candidate in pending:
+                if candidate.state == "left" and candidate.reason == "not_reached":
+                    candidate.decide("left", "net_budget")
         return self.applied
 
     def settle(self, batch: list[Candidate]) -> list[Candidate]:

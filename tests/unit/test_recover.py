@@ -23,7 +23,7 @@ def read_rows(path):
 
 def scratch_config(folder, **options):
     data = mini_data(mini_config())
-    data.setdefault("options", {}).update(batch_nets=BATCH_NETS, **options)
+    data.setdefault("options", {}).update(batch_nets=BATCH_NETS, rerouted_nets=BATCH_NETS, **options)
     data.setdefault("route", {})["threads"] = 3
     return write_config(folder / "pass.toml", data)
 
