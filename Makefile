@@ -79,6 +79,10 @@ faults: imgpipe_mini-start
 bench:
 	BENCH_BUILD_DIR=$(BUILD)/bench bash $(CASES)/imgpipe/bench/run.sh
 
+# the tool's start figures against the start's sign-off run, within 1 ps
+%-correlate:
+	$(PYTHON) -m legrandite.correlate $(CASES)/imgpipe/pass/$*.toml $(BUILD)/signoff/$*-start --out $(BUILD)/$*/correlate
+
 # reroute noise on the nets that the best physical candidates touch, three unedited reroutes
 %-noise: %-check
 	bin/legrandite noise $(CASES)/imgpipe/pass/$*.toml --nets $(BUILD)/$*/check/physical_nets.txt \
