@@ -313,12 +313,21 @@ The pass
 4. Route. Unchanged cells keep their places. A downsized cell keeps its origin, and a removed buffer
    leaves its sites free of filler until the stage is verified, so that a back-out can put the buffer
    back. The changed nets are routed in a scratch session from the DEF, in which every other net is
-   held as special wiring, and the new wiring is spliced into the database.
+   held as special wiring, and the new wiring is spliced into the database. The scratch session is
+   cropped to windows around the changed nets' global-route guides, widened by 3 um and snapped to
+   the global-route grid (0.57 um on the test blocks), so that pin access and the router's passes
+   cover only the changed nets. A new route stays inside its guides, and 3 um covers the pins of the
+   cells at a window's edge and every spacing rule of the kit several times over. A wire that strays
+   further is still caught by the route check, which runs on the whole spliced database.
 
 5. Check the route. The router's checker and an open check run, and the wiring of every dont_touch and
    clock net is compared with the start. A marker, an open, a router error or a changed held net is a
    failed route. After a failed route the named nets are destroyed and routed once more, and a second
-   failure drops the physical stage.
+   failure drops the physical stage. The router does not check corner spacing against special
+   wiring, so a first route can leave a corner-spacing marker beside a held net. On the second route,
+   every held net with a wire corner within 1 um of a named net's guides is therefore held as FIXED
+   wiring, which the router checks in full. FIXED wiring makes each of the router's passes several
+   times slower, which is why the first route does without it.
 
 6. Verify. The database and the DEF are written first, because extraction drops the router's patches.
    Every corner is extracted and the workers re-time against the verification floors. Each physical

@@ -47,9 +47,18 @@ BLOCK_MARGIN_UM = 0.1
 # The walled-in pin can never be reached, so a route that has to reach it stops after two iterations.
 BLOCK_END_ITER = 2
 
-# Held nets with a wire corner within this distance of a routed net's guides are held FIXED, the rest as
-# special wiring. A new route stays inside its guides, and corner rules reach under 0.1 um.
+# On a retry, held nets with a wire corner within this distance of a routed net's guides are held FIXED,
+# the rest as special wiring. A new route stays inside its guides, and corner rules reach under 0.1 um.
 NEAR_UM = 1.0
+
+# The scratch session keeps only what lies within this distance of a routed net's guides, so that pin
+# access, the region query and the router's tiles cover the changed nets alone. It spans pin access of the
+# cells at the window edge and every spacing rule with room to spare, and a wire that strays past it is
+# caught by the route check, which runs on the full database.
+WINDOW_MARGIN_UM = 3.0
+# A held net is dropped from the scratch session if its wiring, widened by this much for via and line-end
+# extensions, meets no window.
+WIRE_REACH_UM = 0.2
 
 
 @dataclass
@@ -499,42 +508,144 @@ def _region(guide_file: Path, units: int) -> set[tuple[int, int]]:
     return bins
 
 
-def _held_def(patched: Path, held: Path, region: set | None, units: int) -> tuple[list[str], list[tuple]]:
+def _held_def(patched: Path, held: Path, region: set | None, units: int,
+              window_boxes=None) -> tuple[list[str], list[tuple], list[str]]:
     """Writes the patched DEF with the wiring of held nets near the routed nets FIXED, and returns the other
-    held nets, which the scratch session makes special, with their patches. With no region every net is near.
+    held nets, which the scratch session makes special, with their patches, and the held nets that meet no
+    window, which it drops. With no region every net is near, and with no windows none is dropped.
 
     FIXED wiring keeps its corners in the router's checks, and special wiring does not, but the router takes
     about nine times as long over FIXED wiring. Only nets the new routes can come near need it."""
     step = int(NEAR_UM * units)
+    reach = int(WIRE_REACH_UM * units)
     text = patched.read_text()
     found = re.search(r"^NETS \d+ ;\n(.*?)^END NETS\s*$", text, re.M | re.S)
     if found is None:
         raise ToolError(f"{patched}: no NETS section")
-    far, patches, entries = [], [], []
+    far, patches, dropped, entries = [], [], [], []
     for entry in _entries(found.group(1)):
         at = entry.find("+ ROUTED")
         if at < 0:
             entries.append(entry)
             continue
+
         # A wire has its corners at the points of its paths, so a net is near if one of them is
         near = region is None
         x = y = None
-        for first, second in ([] if near else re.findall(r"\( (\S+) (\S+)(?: -?\d+)? \)", entry[at:])):
+        low_x = low_y = high_x = high_y = None
+        for first, second in re.findall(r"\( (\S+) (\S+)(?: -?\d+)? \)", entry[at:]):
             x = int(first) if first != "*" else x
             y = int(second) if second != "*" else y
-            if (x // step, y // step) in region:
+            if low_x is None:
+                low_x, low_y, high_x, high_y = x, y, x, y
+            low_x, low_y, high_x, high_y = min(low_x, x), min(low_y, y), max(high_x, x), max(high_y, y)
+            if not near and (x // step, y // step) in region:
                 near = True
-                break
-        if near:
+        name = entry.split()[1]
+        if window_boxes is not None and (low_x is None or not any(
+                _overlap((low_x - reach, low_y - reach, high_x + reach, high_y + reach), window)
+                for window in window_boxes)):
+            dropped.append(name)
+            entries.append(entry[:at].rstrip() + " ;")
+        elif near:
             entries.append(entry.replace("+ ROUTED", "+ FIXED"))
         else:
-            name = entry.split()[1]
             far.append(name)
             patches += [(name, *box) for box in def_nets_entry_patches(entry)]
             entries.append(entry)
     section = f"NETS {len(entries)} ;\n" + "\n".join(entries) + "\nEND NETS\n"
     held.write_text(text[:found.start()] + section + text[found.end():])
-    return far, patches
+    return far, patches, dropped
+
+
+# Scratch windows
+
+def _overlap(first, second) -> bool:
+    """True if two boxes share any point, edges included."""
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+def read_guides(path: Path) -> dict[str, list[tuple[int, int, int, int]]]:
+    """The guide boxes of each net in a guide file that save_guides wrote."""
+    guides, name = {}, None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words == ["("]:
+            continue
+        if words == [")"]:
+            name = None
+        elif name is None:
+            name = line.strip()
+            guides[name] = []
+        elif len(words) == 5:
+            guides[name].append(tuple(int(word) for word in words[:4]))
+        else:
+            raise ToolError(f"{path}: line {number}: cannot read the guide")
+    return guides
+
+
+def gcell_grid(def_text: str) -> tuple[tuple[int, int, int, int], list[int], list[int]]:
+    """The die and the global-cell boundaries in x and y of a DEF, the die edges included.
+
+    A GCELLGRID statement gives the first boundary, the number of cells and the step. The last cell
+    reaches to the die edge, as the router takes it."""
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", def_text, re.M)
+    if die is None:
+        raise ToolError("the DEF has no rectangular DIEAREA")
+    die = tuple(int(value) for value in die.groups())
+    lines = {"X": [], "Y": []}
+    for axis, start, count, step in re.findall(r"^GCELLGRID ([XY]) (-?\d+) DO (\d+) STEP (\d+) ;", def_text, re.M):
+        if lines[axis]:
+            raise ToolError(f"the DEF has more than one GCELLGRID {axis} statement")
+        lines[axis] = [int(start) + index * int(step) for index in range(int(count))]
+    if not lines["X"] or not lines["Y"]:
+        raise ToolError("the DEF has no GCELLGRID")
+    bounds = []
+    for axis, low, high in (("X", die[0], die[2]), ("Y", die[1], die[3])):
+        inside = [line for line in lines[axis] if low < line < high]
+        bounds.append([low] + inside + [high])
+    return die, bounds[0], bounds[1]
+
+
+def _snap(box, die, lines_x, lines_y) -> tuple[int, int, int, int]:
+    """Widens a box to the global-cell boundaries around it, inside the die."""
+    x1 = max([line for line in lines_x if line <= box[0]] or [die[0]])
+    y1 = max([line for line in lines_y if line <= box[1]] or [die[1]])
+    x2 = min([line for line in lines_x if line >= box[2]] or [die[2]])
+    y2 = min([line for line in lines_y if line >= box[3]] or [die[3]])
+    return (x1, y1, x2, y2)
+
+
+def windows(guides: dict[str, list[tuple]], margin: int, die, lines_x, lines_y) -> list[tuple[tuple, list[str]]]:
+    """Rectangles on global-cell boundaries that hold the guides of whole nets widened by margin.
+
+    Windows that overlap or touch are merged, so every two of them are at least one global cell apart.
+    Returns (window, nets) pairs, largest first."""
+    found = []
+    for name, boxes in sorted(guides.items()):
+        if not boxes:
+            continue
+        box = (min(box[0] for box in boxes) - margin, min(box[1] for box in boxes) - margin,
+               max(box[2] for box in boxes) + margin, max(box[3] for box in boxes) + margin)
+        found.append((_snap(box, die, lines_x, lines_y), [name]))
+
+    # Merge until no two windows meet; a grown window is compared again on the next sweep
+    merged = True
+    while merged:
+        merged = False
+        for first in range(len(found)):
+            second = first + 1
+            while second < len(found):
+                (box, nets), (other, other_nets) = found[first], found[second]
+                if _overlap(box, other):
+                    union = (min(box[0], other[0]), min(box[1], other[1]), max(box[2], other[2]), max(box[3], other[3]))
+                    found[first] = (union, nets + other_nets)
+                    del found[second]
+                    merged = True
+                else:
+                    second += 1
+    area = lambda box: (box[2] - box[0]) * (box[3] - box[1])
+    return sorted(((box, sorted(nets)) for box, nets in found), key=lambda item: (-area(item[0]), item[0]))
 
 
 def def_nets_entry_patches(entry: str) -> list[tuple]:
@@ -563,9 +674,10 @@ def _entries(section: str) -> list[str]:
 
 
 def _attempt(config, base: Path, folder: Path, seed, log, moves=(), reroute=(), protected=(),
-             unroute=None, keepouts=(), earlier=()) -> dict:
+             unroute=None, keepouts=(), earlier=(), fixed_near=True) -> dict:
     """One route: a patch of base (or, with unroute, base's wires of those nets removed), the scratch route
-    and the splice. Returns the files and figures of the attempt."""
+    and the splice. Returns the files and figures of the attempt. fixed_near=False holds every other net as
+    special wiring."""
     folder.mkdir(parents=True, exist_ok=True)
     route = config.route
     seconds = {}
@@ -603,10 +715,27 @@ def _attempt(config, base: Path, folder: Path, seed, log, moves=(), reroute=(), 
     if keepouts:
         (folder / "keepout.txt").write_text("".join(" ".join(map(str, box)) + "\n" for box in keepouts))
         keepout = _tcl_path(folder / "keepout.txt")
-    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", (folder / "patched.def").read_text(), re.M).group(1))
+    patched_text = (folder / "patched.def").read_text()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", patched_text, re.M).group(1))
     region = None if guideless else _region(folder / "patched.guide", units)
-    far, patches = _held_def(folder / "patched.def", folder / "held.def", region, units)
+    if not fixed_near:
+        region = set()
+
+    # Crop the scratch session to windows around the guides; without guides it routes the whole die
+    boxes, window_file = None, ""
+    if not guideless:
+        die, lines_x, lines_y = gcell_grid(patched_text)
+        found = windows(read_guides(folder / "patched.guide"), int(WINDOW_MARGIN_UM * units), die, lines_x, lines_y)
+        boxes = [box for box, _ in found]
+        (folder / "windows.txt").write_text("".join(" ".join(map(str, box)) + "\n" for box in boxes))
+        window_file = _tcl_path(folder / "windows.txt")
+        area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+        whole = (die[2] - die[0]) * (die[3] - die[1])
+        _say(log, f"scratch route cropped to {len(boxes)} window{'s' if len(boxes) != 1 else ''} of "
+                  f"{area / units ** 2:.0f} um2, {100.0 * area / whole:.0f}% of the die")
+    far, patches, dropped = _held_def(folder / "patched.def", folder / "held.def", region, units, boxes)
     _write_list(folder / "far.txt", far)
+    _write_list(folder / "dropped.txt", dropped)
     (folder / "patches.txt").write_text("".join(" ".join(tcl_word(str(word)) for word in patch) + "\n"
                                                 for patch in patches))
     end_iter = getattr(route, "droute_end_iter", None) or DEFAULT_END_ITER
@@ -615,7 +744,8 @@ def _attempt(config, base: Path, folder: Path, seed, log, moves=(), reroute=(), 
     ok, router_text = _run_step(folder, "scratch",
                                 f"lg::eco::scratch {_tcl_path(folder / 'patched.odb')} {_tcl_path(folder / 'held.def')} "
                                 f"{_tcl_path(folder / 'routed.txt')} {_tcl_path(folder / 'far.txt')} "
-                                f"{_tcl_path(folder / 'patches.txt')} {{{guides}}} {{{keepout}}} {_tcl_path(folder / 'scratch')} "
+                                f"{_tcl_path(folder / 'patches.txt')} {{{guides}}} {{{keepout}}} "
+                                f"{{{window_file}}} {_tcl_path(folder / 'dropped.txt')} {_tcl_path(folder / 'scratch')} "
                                 f"{route.min_layer} {route.max_layer} {route.threads} {end_iter} "
                                 f"{-1 if seed is None else int(seed)}", threads=route.threads)
     seconds["route"] = time.monotonic() - began
@@ -727,7 +857,9 @@ def run_eco(config, odb_in, changes, out_dir, log=None, protected=(), reroute=()
         folder = out_dir / f"attempt{attempt}"
         if named is None:
             _say(log, f"ECO route attempt {attempt}: {len(moves)} moves, {len(reroute)} nets rerouted unedited")
-            outcome = _attempt(config, odb_in, folder, seed, log, moves, reroute, protected)
+            # The first route holds every other net as special wiring, which is fast but blind to corner
+            # spacing. The nets that the check then names are routed again with their neighbours FIXED.
+            outcome = _attempt(config, odb_in, folder, seed, log, moves, reroute, protected, fixed_near=attempt > 1)
         else:
             _say(log, f"ECO route attempt {attempt}: {len(named)} named nets rerouted, {len(keepouts)} blockages")
             outcome = _attempt(config, base, folder, seed, log, unroute=named, keepouts=keepouts,

@@ -250,8 +250,99 @@ proc lg::eco::hold {block far_file patch_file} {
     }
 }
 
+# True if a box (dbBox or Rect) meets one of the windows, edges included
+proc lg::eco::meets {box windows} {
+    foreach window $windows {
+        lassign $window x1 y1 x2 y2
+        if {[$box xMin] <= $x2 && $x1 <= [$box xMax] && [$box yMin] <= $y2 && $y1 <= [$box yMax]} { return 1 }
+    }
+    return 0
+}
+
+# Keep only what meets the windows, and make their bounding box the die on the same global cells
+proc lg::eco::crop {block windows dropped} {
+    foreach name $dropped {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { fail "crop: no net $name" }
+        odb::dbNet_destroy $net
+    }
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {[meets [$inst getBBox] $windows]} { incr kept } else { odb::dbInst_destroy $inst }
+    }
+    foreach bterm [$block getBTerms] {
+        if {![meets [$bterm getBBox] $windows]} { odb::dbBTerm_destroy $bterm }
+    }
+    foreach obstruction [$block getObstructions] {
+        if {![meets [$obstruction getBBox] $windows]} { odb::dbObstruction_destroy $obstruction }
+    }
+    foreach row [$block getRows] {
+        if {![meets [$row getBBox] $windows]} { odb::dbRow_destroy $row }
+    }
+
+    # Clip special wiring, supplies and held nets alike, to the windows
+    set clipped 0
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![meets $box $windows]} {
+                    odb::dbSBox_destroy $box
+                    continue
+                }
+                if {[$box isVia]} continue
+                set inside 0
+                foreach window $windows {
+                    lassign $window x1 y1 x2 y2
+                    if {[$box xMin] >= $x1 && [$box yMin] >= $y1 && [$box xMax] <= $x2 && [$box yMax] <= $y2} { set inside 1; break }
+                }
+                if {$inside} continue
+                set layer [$box getTechLayer]
+                set kind [$box getWireShapeType]
+                foreach window $windows {
+                    lassign $window x1 y1 x2 y2
+                    set low_x [expr {max([$box xMin], $x1)}]
+                    set low_y [expr {max([$box yMin], $y1)}]
+                    set high_x [expr {min([$box xMax], $x2)}]
+                    set high_y [expr {min([$box yMax], $y2)}]
+                    if {$low_x < $high_x && $low_y < $high_y} {
+                        odb::dbSBox_create $swire $layer $low_x $low_y $high_x $high_y $kind
+                    }
+                }
+                odb::dbSBox_destroy $box
+                incr clipped
+            }
+        }
+    }
+
+    # The die becomes the windows' bounding box, which lies on global-cell boundaries, and the grid keeps
+    # its step and phase so that the guides still fall on whole global cells.
+    lassign [lindex $windows 0] x1 y1 x2 y2
+    foreach window $windows {
+        lassign $window low_x low_y high_x high_y
+        set x1 [expr {min($x1, $low_x)}]
+        set y1 [expr {min($y1, $low_y)}]
+        set x2 [expr {max($x2, $high_x)}]
+        set y2 [expr {max($y2, $high_y)}]
+    }
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
+        fail "crop: the block needs a global-cell grid of one pattern in x and one in y"
+    }
+    lassign [$grid getGridPatternX 0] origin_x count_x step_x
+    lassign [$grid getGridPatternY 0] origin_y count_y step_y
+    if {($x1 - $origin_x) % $step_x != 0 || ($y1 - $origin_y) % $step_y != 0} {
+        fail "crop: window corner $x1 $y1 is not on a global-cell boundary"
+    }
+    $block setDieArea [odb::new_Rect $x1 $y1 $x2 $y2]
+    $grid resetGrid
+    $grid addGridPatternX $x1 [expr {($x2 - $x1) / $step_x}] $step_x
+    $grid addGridPatternY $y1 [expr {($y2 - $y1) / $step_y}] $step_y
+    puts "CROPPED [llength $windows] windows, die $x1 $y1 $x2 $y2, $kept instances, [llength $dropped] nets dropped, $clipped special wires clipped"
+}
+
 # Route the changed nets in a session read from the DEF, in which held nets near them are FIXED
-proc lg::eco::scratch {odb def routed_file far_file patch_file guide_file keepout_file prefix min_layer max_layer threads end_iter seed} {
+proc lg::eco::scratch {odb def routed_file far_file patch_file guide_file keepout_file window_file dropped_file prefix
+                       min_layer max_layer threads end_iter seed} {
     # The router crashes on a database read from .odb, so the block is read again from its DEF.
     read_db $odb
     foreach point [[ord::get_db_block] getAccessPoints] { odb::dbAccessPoint_destroy $point }
@@ -273,6 +364,10 @@ proc lg::eco::scratch {odb def routed_file far_file patch_file guide_file keepou
         dict set routed $name 1
     }
     puts "HELD $held, [llength [read_list $far_file]] of them as special wiring"
+
+    if {$window_file ne ""} {
+        crop $block [read_list $window_file] [read_names $dropped_file]
+    }
 
     # Where the checker found a new wire too close to a net that stays held, a blockage over the gap
     # keeps the next route a spacing away.
