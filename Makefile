@@ -45,9 +45,14 @@ help:
 	$(call FLOW,$*) finish
 
 # the frozen start: the flow's final database and netlist, and parasitics extracted the way sign-off does
-START_FILES := 6_final.odb 6_final.v 6_final.def 6_final.sdc 6_final.gds
+# The flow merges the GDS again on every call, with a new date inside, so the GDS is copied only with a
+# changed database.
+START_FILES := 6_final.odb 6_final.v 6_final.def 6_final.sdc
 %-start: %-final
 	@mkdir -p $(BUILD)/$*/start
+	@if ! cmp -s $(call RESULTS,$*)/6_final.odb $(BUILD)/$*/start/6_final.odb || [ ! -f $(BUILD)/$*/start/6_final.gds ]; then \
+	  cp $(call RESULTS,$*)/6_final.gds $(BUILD)/$*/start/6_final.gds; \
+	fi
 	@for file in $(START_FILES); do \
 	  cmp -s $(call RESULTS,$*)/$$file $(BUILD)/$*/start/$$file || cp $(call RESULTS,$*)/$$file $(BUILD)/$*/start/$$file; \
 	done
@@ -65,7 +70,11 @@ START_FILES := 6_final.odb 6_final.v 6_final.def 6_final.sdc 6_final.gds
 
 # tests run in CI
 .PHONY: unit unit-block bench ci-block faults
-test: unit bench imgpipe_mini-start unit-block ci-block faults
+# The bench runs beside the flow, and the block tests, the pass and the faults beside each other, because
+# each only reads the start.
+test: unit
+	$(MAKE) -j2 -Oline bench imgpipe_mini-start
+	$(MAKE) -j3 -Oline unit-block ci-block faults
 unit:
 	$(PYTHON) -m pytest -v -m "not block" tests/unit
 unit-block: imgpipe_mini-start

@@ -80,7 +80,7 @@ def main() -> int:
         holds = sum(judge.slack_misses(run, scenario, kind, kinds[kind])[0] for kind in judge.HOLD_KINDS if kind in kinds)
         over = [judge.pins_over(run, scenario, kind, electrical.get(f"{kind}/{scenario}"))
                 for kind in ("slew", "capacitance")]
-        lines.append(f"| {scenario} | {1000 * setup:.1f} | {1000 * tns:.1f} | {1000 * hold:.1f} | {holds} | "
+        lines.append(f"| {scenario} | {1000 * setup:.1f} | {0.0 - 1000 * tns:.1f} | {1000 * hold:.1f} | {holds} | "
                      f"{over[0]} | {over[1]} |")
 
     # Checks

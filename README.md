@@ -50,8 +50,10 @@ file and removes the flow's results from the first stage that a changed file fee
 | `make imgpipe-final` | synthesis through routing of the full-size image pipeline |
 | `make imgpipe-start` | copies the routed start and extracts its SPEF for every corner |
 | `make imgpipe-signoff-start` | judges the start with sign-off in a fresh process |
-| `make imgpipe-check` | the tool's own reading of the start |
-| `make imgpipe-recover` | one pass of the tool |
+| `make imgpipe-correlate` | the tool's start figures against the start's sign-off run, within 1 ps |
+| `make imgpipe-check` | the tool's own reading of the start, and the nets that its best physical candidates touch |
+| `make imgpipe-noise` | three unedited reroutes of those nets: the physical guard and the wirelength limit |
+| `make imgpipe-recover` | one pass of the tool on those nets (`ROUTE=0`: the Vt stage alone) |
 | `make imgpipe-signoff-result` | streams the result's GDS and judges it with sign-off |
 | `make imgpipe-judge` | the four bars, from both sign-off runs |
 
