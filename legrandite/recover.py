@@ -690,14 +690,17 @@ class Pass:
     def merge(self, rows: list[Candidate], stage: str):
         """Keeps one row per instance and move; a later stage's row replaces a row left by an earlier one."""
         keep = {(row.instance, row.move): row for row in self.rows}
+        # instances that already have a row for a move
+        moving = {row.instance for row in self.rows if row.move != "none"}
         for row in rows:
             present = keep.get((row.instance, row.move))
             if present is not None and present.state == "applied":
                 continue
-            if row.move == "none" and any(key[0] == row.instance and value.move != "none"
-                                          for key, value in keep.items() if key[0] == row.instance):
+            if row.move == "none" and row.instance in moving:
                 continue
             keep[(row.instance, row.move)] = row
+            if row.move != "none":
+                moving.add(row.instance)
         self.rows = list(keep.values())
 
     def write_stage(self, stage: str):

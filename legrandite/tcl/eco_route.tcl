@@ -330,6 +330,21 @@ proc lg::eco::crop {block windows dropped} {
     }
     lassign [$grid getGridPatternX 0] origin_x count_x step_x
     lassign [$grid getGridPatternY 0] origin_y count_y step_y
+
+    # Widen the die to every kept cell, blockage and row, on whole global cells inside the old die. The
+    # global router crashes on a macro that reaches past the die.
+    set die [$block getDieArea]
+    foreach object [concat [$block getInsts] [$block getObstructions] [$block getRows]] {
+        set box [$object getBBox]
+        set x1 [expr {min($x1, [$box xMin])}]
+        set y1 [expr {min($y1, [$box yMin])}]
+        set x2 [expr {max($x2, [$box xMax])}]
+        set y2 [expr {max($y2, [$box yMax])}]
+    }
+    set x1 [expr {max([$die xMin], $origin_x + (($x1 - $origin_x) / $step_x) * $step_x)}]
+    set y1 [expr {max([$die yMin], $origin_y + (($y1 - $origin_y) / $step_y) * $step_y)}]
+    set x2 [expr {min([$die xMax], $origin_x + (($x2 - $origin_x + $step_x - 1) / $step_x) * $step_x)}]
+    set y2 [expr {min([$die yMax], $origin_y + (($y2 - $origin_y + $step_y - 1) / $step_y) * $step_y)}]
     if {($x1 - $origin_x) % $step_x != 0 || ($y1 - $origin_y) % $step_y != 0} {
         fail "crop: window corner $x1 $y1 is not on a global-cell boundary"
     }

@@ -50,6 +50,23 @@ still costs twice the first route of 132, because of its FIXED wiring. Holding o
 marker names FIXED would be cheaper, but a retry could then meet another special net's corner and
 drop the stage, so it was not done.
 
+## A stage dropped by timing
+
+The pass that made the second table went on to extraction. One endpoint came back 0.02 ps below its
+verification floor, the move nearest to it was backed out, and the second round left the same
+endpoint at the same slack, so the stage was dropped and the Vt stage ran on the start's wiring:
+
+```
+extraction: 1 floors broken after routing, first setup func/SS pipeline/gen_edge.edges/gen_lane[0].gx_pos_q[8]$_DFFE_PN_/D 2.56 < 2.58
+extraction: physical stage dropped: timing after the second route: setup func/SS ... 2.56 < 2.58
+done: leakage at TT: 17156.282 -> 7789.288 nW (54.60% saved); meets every floor
+```
+
+The endpoint starts 0.18 ps above the scenario's worst slack, so its floor is its own start slack, and
+it lies outside the 0.5 um reach that this configuration gave the selection. Its loss came from the
+reroute of a neighbour, not from a move on its path. This is the fallback of the specification's
+step 6, and the written result is the Vt-only pass's exactly (870 swaps, 54.60%).
+
 ## Not run
 
 The full-size block has not been routed this way yet, and no result of these routes was judged by
