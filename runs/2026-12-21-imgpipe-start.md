@@ -61,8 +61,8 @@ this size. Failed:
 | check | first item | reason |
 |---|---|---|
 | slack | `setup/func/SS: -0.006282 ns`, `input_fifo/rd_bin_q[0]` to `input_fifo/rd_data[9]`; 4 of 7,969 endpoints miss; pixel/SS -0.42 ps at `registers/_1147_/ENA` | the period leaves too little room, see below |
-| electrical | `slew/func/SS: 629 pins over`, worst `registers/regs[85]/RESETN` 0.694 ns (at most 0.32); 3 capacitance misses at FF | the flow's repair does not see slow-corner slew, see below |
-| clocks | `port_skew/func/SS/core_clk: 0.085 ns (at most 0.0445)` at `out_sof/CLK`; clock slew 114 ps (at most 60) at the same pin | 2 of 34 port registers clocked late; not analysed yet |
+| electrical | `slew/func/SS: 629 pins over`, worst `registers/regs[85]/RESETN` 0.694 ns (at most 0.32); 3 capacitance misses at FF | power recovery downsized drivers after the last repair, see below |
+| clocks | `port_skew/func/SS/core_clk: 0.085 ns (at most 0.0445)` at `out_sof/CLK`; clock slew 114 ps (at most 60) at the same pin | five registers on a long leaf wire of the core tree, see below |
 
 ## Slack window missed
 
@@ -77,22 +77,54 @@ line, into a separate build folder) was started from these global-route figures:
 54 ps more than 890 ps, which puts it near the repair margin of 40 ps at global route, and 725 ps gives
 the bus 35 ps more.
 
-## Slew misses: the flow repairs at the fast corner
+## Slew misses: power recovery downsizes drivers after the last repair
 
-The flow's `repair_design` at global route reported no net to repair. The same command on the same
-database (`5_1_grt.odb`), in a session with only the slow corner's Liberty and global-route
-parasitics, found the misses and mended them:
+The flow's `repair_design` at global route reported no net to repair. On the same database
+(`5_1_grt.odb`), loaded with both corners as the flow loads it, the same command found the misses and
+mended them, so the repair does see the slow corner:
 
 ```
 [INFO RSZ-0034] Found 14 slew violations.
-[INFO RSZ-0038] Inserted 28 buffers in 14 nets.
-slew after 67.035271            (bus_reset_bus/_3_/Y, 739.5 ps before)
+[INFO RSZ-0038] Inserted 29 buffers in 14 nets.
 ```
 
-The worst net is the bus domain's synchronised reset, one INVx1 driving 45 reset pins. With both
-corners loaded, the flow's repair judged slew at the fast corner (0.34 ns there at sign-off), so the
-slow corner's 0.69 ns was never seen. The next start needs a slow-corner `repair_design` in the flow's
-own hooks; that changes the flow settings, and no run has tested it yet.
+The drivers were still strong when the flow's repair ran. `bus_reset_bus/_3_`, which drives the bus
+domain's 45 reset pins and gives the worst miss, is INVx4_ASAP7_75t_SL in `4_1_cts.odb` and
+INVx1_ASAP7_75t_R in `5_1_grt.odb`. Of the 15 nets that miss, 14 had their driver weakened in the
+global-route stage (INVx13_L to INVx1_R on the core reset, BUFx10_L to BUFx3_L in the input FIFO), and
+the only step of that stage that downsizes is power recovery (`repair_timing -recover_power 100`,
+"Resized 3314 instances"), which accepts a smaller cell on path slack alone and runs after the last
+`repair_design`. Every pin that sign-off lists among the 629 slow-corner and 84 fast-corner slew misses
+and the 3 capacitance misses lies on those nets.
+
+The fix for the next start wraps the flow's power recovery in `flow/pre_grt.tcl`, so that slew,
+capacitance and hold are repaired again inside the same incremental global route:
+
+```
+if {[info commands flow_recover_power_helper] eq ""} {
+  rename recover_power_helper flow_recover_power_helper
+  proc recover_power_helper {} {
+    flow_recover_power_helper
+    repair_design_helper
+    repair_timing_helper -hold
+    detailed_placement
+  }
+}
+```
+
+Its commands, run on `5_1_grt.odb` in a two-corner session inside an incremental route, left 2
+slow-corner slew pins (both on the clock-select gate, which `repair_design` skips and sign-off does not
+list) against 708, and none at the fast corner, for 34 buffers and no loss of setup slack (-13.63 ps
+before and after, global-route parasitics). It has not run inside the flow, and the reduced block, which
+shares the hook, has not been rebuilt with it, so it is not committed to the flow settings yet.
+
+## Clock misses at the output registers
+
+`out_sof` and `out_valid`, beside their ports at y = 99 um, and three `core_copy` registers at
+y = 116 um hang on a leaf of the core's ungated register tree whose buffer sits at y = 225 um, on about
+110 to 127 um of unbuffered leaf wire. They get 114 ps of clock slew at TT (limit 60 ps) and arrive
+85 ps after the mean of the port registers at SS (limit 44.5 ps). A buffer near them, fed from the
+tree's root net, should bring them to the mean; this has not been tried.
 
 ## Not done
 
