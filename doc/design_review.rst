@@ -41,7 +41,8 @@ Work that later changes the architecture is reviewed in the same way.
        SPEF first.
      - ``test_recover.py`` on the reduced block: a forced physical failure, and the written result
        meets the setup floors.
-     - ``test_recover.py`` covers a dropped physical stage by route; a stage dropped by timing has not run
+     - ``test_recover.py`` covers a dropped physical stage by route; a stage dropped by timing ran on the
+       reduced block and wrote the Vt-only result (run 2026-12-21-eco-window)
    * - R3
      - Floors of min(start slack, WNS + g) leave no room for noise near the bar. An endpoint at WNS +
        2 ps beside a rerouted net comes back 5 ps worse with no move on its path, so nothing can be
@@ -139,7 +140,7 @@ Work that later changes the architecture is reviewed in the same way.
        columns along the core's edges, pins facing the logic. The CI block's utilisation is what its
        SRAMs allow.
      - Start runs of each block: utilisation and a floorplan picture.
-     - reduced block start recorded with its picture; full size not yet run
+     - both starts recorded with their pictures; full size at 64.9% (run 2026-12-21-imgpipe-start)
    * - R14
      - Reroute noise measured on one sample of unedited nets does not match the nets that the pass
        reroutes, and a single draw gives no spread.
