@@ -48,7 +48,8 @@ help:
 # The flow merges the GDS again on every call, with a new date inside, so the GDS is copied only with a
 # changed database.
 START_FILES := 6_final.odb 6_final.v 6_final.def 6_final.sdc
-%-start: %-final
+# NOFLOW=1 takes the start as it stands, for steps that run beside each other once it is built
+%-start: $(if $(NOFLOW),,%-final)
 	@mkdir -p $(BUILD)/$*/start
 	@if ! cmp -s $(call RESULTS,$*)/6_final.odb $(BUILD)/$*/start/6_final.odb || [ ! -f $(BUILD)/$*/start/6_final.gds ]; then \
 	  cp $(call RESULTS,$*)/6_final.gds $(BUILD)/$*/start/6_final.gds; \
@@ -74,7 +75,7 @@ START_FILES := 6_final.odb 6_final.v 6_final.def 6_final.sdc
 # each only reads the start.
 test: unit
 	$(MAKE) -j2 -Oline bench imgpipe_mini-start
-	$(MAKE) -j3 -Oline unit-block ci-block faults
+	$(MAKE) -j3 -Oline NOFLOW=1 unit-block ci-block faults
 unit:
 	$(PYTHON) -m pytest -v -m "not block" tests/unit
 unit-block: imgpipe_mini-start
