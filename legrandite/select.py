@@ -3,7 +3,8 @@
 from legrandite.candidates import Candidate
 from legrandite.errors import ToolError
 
-PATHS_PER_ROUND = 40
+# Each round re-times the whole block, so a round blames every failing path of a batch at once.
+PATHS_PER_ROUND = 400
 MAX_ROUNDS = 60
 REFRESH_BATCHES = 3
 
