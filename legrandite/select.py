@@ -172,7 +172,9 @@ class Stage:
                 if plain(candidate.instance) not in chosen:
                     chosen[plain(candidate.instance)] = (candidate, violation)
                 covered += max(candidate.delay_ps, 0.0)
-                if covered >= deficit:
+                # A TNS loss is summed over many endpoints, so its deficit says little about how many
+                # moves on these paths caused it; every one of them is backed out.
+                if covered >= deficit and violation.check != "tns":
                     break
 
         if not chosen:
