@@ -5,6 +5,9 @@ from legrandite.errors import ToolError
 
 # Each round re-times the whole block, so a round blames every failing path of a batch at once.
 PATHS_PER_ROUND = 400
+# The estimated delays understate what a batch costs on some paths, and each round re-times the block,
+# so from this round on every move on a failing path is backed out.
+THOROUGH_AFTER = 2
 MAX_ROUNDS = 60
 REFRESH_BATCHES = 3
 
@@ -125,12 +128,12 @@ class Stage:
         """Re-times and backs out the largest contributors on failing paths until the batch passes."""
         live = list(batch)
         retry = []
-        for _ in range(MAX_ROUNDS):
+        for round_number in range(MAX_ROUNDS):
             figures = self.session.measure()
             failing = self.session.violations(figures, self.current_floors())
             if not failing:
                 break
-            blamed = self.blame(failing, live)
+            blamed = self.blame(failing, live, thorough=round_number >= THOROUGH_AFTER)
             self.session.undo([candidate for candidate, _ in blamed])
             for candidate, violation in blamed:
                 self.back_outs += 1
@@ -149,7 +152,7 @@ class Stage:
 
     # Blame
 
-    def blame(self, failing, live: list[Candidate]) -> list[tuple[Candidate, object]]:
+    def blame(self, failing, live: list[Candidate], thorough: bool = False) -> list[tuple[Candidate, object]]:
         by_instance = {plain(candidate.instance): candidate for candidate in live}
         chosen: dict[str, tuple[Candidate, object]] = {}
         unexplained = []
@@ -174,7 +177,7 @@ class Stage:
                 covered += max(candidate.delay_ps, 0.0)
                 # A TNS loss is summed over many endpoints, so its deficit says little about how many
                 # moves on these paths caused it; every one of them is backed out.
-                if covered >= deficit and violation.check != "tns":
+                if covered >= deficit and violation.check != "tns" and not thorough:
                     break
 
         if not chosen:
