@@ -49,7 +49,7 @@ help:
 # changed database.
 START_FILES := 6_final.odb 6_final.v 6_final.def 6_final.sdc
 # NOFLOW=1 takes the start as it stands, for steps that run beside each other once it is built
-%-start: $(if $(NOFLOW),,%-final)
+%-start: $(if $(NOFLOW),%-sources,%-final)
 	@mkdir -p $(BUILD)/$*/start
 	@if ! cmp -s $(call RESULTS,$*)/6_final.odb $(BUILD)/$*/start/6_final.odb || [ ! -f $(BUILD)/$*/start/6_final.gds ]; then \
 	  cp $(call RESULTS,$*)/6_final.gds $(BUILD)/$*/start/6_final.gds; \

@@ -67,38 +67,48 @@ Figures name the run that made them; `runs/` holds the records.
 |---|---|
 | specification, review table | written |
 | image pipeline RTL and bench | written; every bench run passes on both sizes |
-| reduced image pipeline start | routed and judged; sign-off's timing, crossing and structure checks pass |
-| full-size image pipeline start | see known issues |
-| tool: check, Vt stage, change list, replay, report | run end to end on the reduced block |
-| tool: physical stage | a pass with 80 physical moves routed clean on the reduced block, and a forced route failure fell back to the start's wiring (runs/2026-12-20-imgpipe_mini-physical.md); not judged by sign-off yet |
-| reduced block, Vt-only pass judged by sign-off | all four bars pass: typical leakage 12,317.1 -> 5,712.9 nW, -53.6% (runs/2026-12-20-imgpipe_mini.md) |
+| reduced image pipeline start | routed and judged: every sign-off check that applies passes (`runs/signoff.csv`, run 2026-12-20-imgpipe_mini) |
+| full-size image pipeline start | routed and judged at core 890 ps: 23 checks pass, slack, electrical and clocks fail, slack window missed (run 2026-12-21-imgpipe-start); not frozen |
+| tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0005 ps on both (full size: one capacitance count differs, see known issues) |
+| tool: physical stage | cropped ECO route with special wiring first, retry with FIXED neighbours (run 2026-12-21-eco-window); full-size pass: PASS_STATUS |
+| reduced block, Vt-only pass judged by sign-off | all four bars pass: typical leakage 12,317.1 -> 5,712.9 nW, -53.6% (run 2026-12-20-imgpipe_mini) |
+| full-size pass judged by sign-off | FULL_STATUS |
 | planted faults | 8 live rows caught, 2 marked gone (tests/faults/faults.tsv) |
 
 ## Known issues
 
-1. The full-size image pipeline synthesises to 55,896 cells (`synth_stat.txt` of the run recorded in
-   `runs/2026-12-20-imgpipe-periods.md`), above the planned 48,000. About 12,000 of them are inverters
-   that the kit's QN-only flip-flops need.
-2. The full-size start has not been routed and judged yet, so the block is not frozen and has no hash
-   manifest. Three runs at core 760, 900 and 820 ps ended repair below zero: first from the clock
-   skew of the settings registers' own clock gate (fixed in the RTL), then from the 707 ps multiply
-   with 93 ps of skew inside the filters' gated tree. From the 820 ps run's global-route report the
-   next run is at core 890, pixel 935 and bus 690 ps (`runs/2026-12-20-imgpipe-periods.md`); it was
-   started and has to be run again from its last finished stage.
-3. The ECO route takes 15 to 28 minutes an attempt on the reduced block, about as long as the stock
-   flow's whole detailed route, because the router still makes every pass over the whole die. At full
-   size this would exceed the pass's time budget, and it keeps the physical stage out of CI, which
-   runs the Vt stage alone.
-4. The physical stage has carried one batch through to a written result on the reduced block, but
-   only with `noise_radius_um` cut to 0.5 um: at the default 10 um every candidate reaches an
-   endpoint within the guard of its scenario's bar and is refused as `near_bar`. Its result has not
-   been judged by sign-off, a stage dropped by timing (R2) has not run, and the physical stage
-   added only 0.26 points of leakage over the Vt stage alone.
-5. CI takes longer than its 20-minute aim: a run of `.ci/run` in a fresh clone took 71 minutes on a
-   loaded machine, most of it in the reduced block's detailed routing.
-6. A batch of 2,000 Vt swaps takes 17 to 20 s per scenario to apply and re-time, because each swap
-   remakes the instance to keep incremental timing exact (swapMaster left endpoints up to 0.42 ps
-   off a fresh session).
+1. The full-size image pipeline synthesises to 55,194 cells and places 64,326 after the tree and
+   repair (run 2026-12-21-imgpipe-start), above the planned 48,000. About 12,000 are inverters that
+   the kit's QN-only flip-flops need, and 4,515 are hold buffers.
+2. The full-size start at core 890, pixel 935 and bus 690 ps misses the slack window: its worst
+   slow-corner setup slack is -6.3 ps against the required 44.5 to 89 ps (5% to 10%). It also fails
+   sign-off's electrical check (629 slow-corner slew misses, 3 capacitance misses) and clocks check
+   (5 output and settings registers on a 110 um leaf wire: 114 ps clock slew, 85 ps port skew). The
+   block is therefore not frozen and has no hash manifest yet (`scripts/freeze.py` is ready). Four
+   runs have missed the window (760, 820 and 890 ps, and 900 ps before the coefficient skew fix). The
+   slew misses come from the flow's power recovery, which downsizes drivers after the last
+   `repair_design`; the hook that repairs them again is given in the start's record and has not run
+   in the flow. A run at core 945, pixel 995 and bus 725 ps reached global route with no negative
+   slack and was stopped during detailed routing to free the machine.
+3. An ECO route of 50 nets spread over the full-size die takes about ECO_TIME, and of 200 nets about
+   15 minutes an attempt, because the changed nets' windows still cover 40% to 63% of the die. The
+   full-size pass is therefore held to 50 rerouted nets (`rerouted_nets` in its configuration). CI
+   runs the Vt stage alone on the reduced block; the physical stage runs there only in
+   `make test-route`.
+4. At the default `noise_radius_um` of 10 um nearly every physical candidate of the reduced block
+   reaches an endpoint within the guard of its bar and is refused as `near_bar`. With 0.5 um, the
+   physical stage of the reduced block was dropped after extraction because an endpoint outside the
+   reach lost 0.02 ps to a neighbour's reroute (run 2026-12-21-eco-window). On the reduced block the
+   physical stage has added at most 0.26 points of leakage over the Vt stage alone.
+5. CI takes longer than its 20-minute aim. A fresh-clone run of `.ci/run` took 71 minutes on a loaded
+   machine; on this machine the reduced block's flow took 34 minutes on 4 cores, 23 of them in
+   detailed routing, the bench 3.5 minutes, the block tests 4.8, the CI pass with its sign-off runs
+   10.8 and the faults 1.5. `make test` now runs the bench beside the flow and the last three beside
+   each other, which has not been timed in a fresh clone.
+6. The Vt stage at full size takes VT_TIME for 15,748 candidates in batches of 2,000, above the
+   10 minutes of the pass budget. Each back-out round re-times every scenario (about 25 s), and a
+   batch of 2,000 swaps takes 17 to 20 s per scenario to apply, because each swap remakes the instance
+   to keep incremental timing exact (swapMaster left endpoints up to 0.42 ps off a fresh session).
 7. Some Vt groups hold two drive strengths, because the kit's LEF for them is identical apart from the
    name (CKINVDCx5p33 and x8, the ICGx*DC cells, INVxp33 and INVxp67). A swap inside such a group is
    legal, but replay's rule of "the target's flavour at the present size" cannot tell sizes apart
@@ -113,10 +123,20 @@ Figures name the run that made them; `runs/` holds the records.
     Yosys version could change.
 11. Sign-off's power check gives leakage at the typical corner only. The judge prints slow- and
     fast-corner leakage from Liberty's state average, for information.
-12. Sign-off's `record` check fails: `runs/signoff.csv` has no row yet.
-13. A second draw of sign-off's mutants on the full RTL (`--seed 2`) caught 13 of 20 in control logic,
+12. A second draw of sign-off's mutants on the full RTL (`--seed 2`) caught 13 of 20 in control logic,
     under the 14 needed; the default draw passes (28 of 30, 16 of 20).
-14. The result netlist of a pass with physical moves is written from the flattened ECO database, with
-    plain names and new `ECOFILL_` fillers; sign-off's frozen and equiv checks have not judged one yet.
-15. `config.py` insists that a configured noise report exists; `cli.py` works around it for `--noise`
-    by replacing the reader's file check for that one key.
+13. The result netlist of a pass with physical moves is written from the flattened ECO database, with
+    plain names and new `ECOFILL_` fillers. NETLIST_STATUS
+14. `config.py` insists that every configured file exists; `cli.py` works around it for `--noise` and
+    `--nets` by replacing the reader's file check for those keys.
+15. On the full-size start the tool counts no capacitance miss at TT where sign-off counts one
+    (`bus_reset_bus/_3_/Y`, 46.48 fF against 46.08). A plain OpenSTA session on the same files reports
+    no miss either, with the same 46.48 fF, so the difference lies in how sign-off's session judges
+    the limit, which was not found. Every slack, TNS and other count agrees within 0.0005 ps.
+16. Sign-off's drc check runs the deck on 45 of the full-size die's 224 windows.
+17. A command on a database that the timer cannot load (an empty one, say) stops with status 1 and the
+    timer's message (`ORD-0054`), not with status 2 and the file's name.
+18. The flow merges the GDS again on every call, with a new date inside, so the start's make target
+    copies the GDS only with a changed database.
+19. The full-size pass ran with a provisional physical guard of 2.0 ps given as `noise_ps`, beside its
+    noise run, because the two would not have fit one after the other in the session. NOISE_STATUS
