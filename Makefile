@@ -119,7 +119,8 @@ SIGNOFF_ONLY ?=
 # the four bars
 %-judge:
 	$(PYTHON) -m legrandite.judge $(BUILD)/signoff/$*-start $(BUILD)/signoff/$*-result \
-	  --config $(CASES)/imgpipe/pass/$*.toml --changes $(BUILD)/$*/result/changes.tcl
+	  --config $(CASES)/imgpipe/pass/$*.toml --changes $(BUILD)/$*/result/changes.tcl \
+	  $(if $(filter 1,$(ROUTE)),--noise $(BUILD)/$*/noise/noise.txt)
 
 # the reduced block end to end: flow, a Vt-only pass, sign-off of start and result, the bars;
 # the physical stage stays out until its ECO route is faster
@@ -128,4 +129,4 @@ CI_CHECKS := design,structure,equiv,frozen,crossings,placement,macros,grid,routi
 ci-block:
 	$(MAKE) imgpipe_mini-signoff-start SIGNOFF_ONLY=$(CI_CHECKS)
 	$(MAKE) imgpipe_mini-signoff-result SIGNOFF_ONLY=$(CI_CHECKS) ROUTE=0
-	$(MAKE) imgpipe_mini-judge
+	$(MAKE) imgpipe_mini-judge ROUTE=0
