@@ -548,11 +548,13 @@ class Pass:
         session.physical = rules
         kind = ReplayStage if replayed else Stage
         stage = kind(session, "physical", rules.floors, guard, config.options.batch_nets)
+        # Every candidate keeps its report row, those outside the net set too.
+        candidates = moves
         if not replayed:
             moves = self.inside_net_set(moves)
             stage.total_nets = config.options.rerouted_nets
         stage.run(moves)
-        self.merge(moves, stage="physical")
+        self.merge(candidates, stage="physical")
         applied = [candidate for candidate in moves if candidate.state == "applied"]
         self.progress.say(f"{len(applied)} moves chosen, {stage.back_outs} backed out, "
                           f"{len(rules.reached)} endpoints within reach")
