@@ -24,6 +24,7 @@ from legrandite.select import Reach, Stage, plain
 
 PLACED = ("PLACED", "FIXED", "FIRM", "LOCKED", "COVER", "SUGGESTED")
 PIN_QUERY_CHUNK = 20000
+TCL = Path(__file__).resolve().parent / "tcl"
 TNS_PATHS = 10
 
 
@@ -730,6 +731,8 @@ class Pass:
                   "}\n"
                   "if {[llength $fillers] > 0 && [catch { filler_placement -prefix ECOFILL_ $fillers } message]} {\n"
                   "  puts \"WRITE-FAULT filler placement: $message\"; exit 1\n}\n"
+                  f"source {tcl_word(str(TCL / 'eco_route.tcl'))}\n"
+                  "lg::eco::connect_fillers [ord::get_db_block]\n"
                   f"write_db {tcl_word(str(prefix))}.odb\nwrite_def {tcl_word(str(prefix))}.def\n"
                   f"write_verilog {tcl_word(str(prefix))}.v\nputs WRITTEN\n")
         run_openroad(self.out / "logs", prefix.name, script)

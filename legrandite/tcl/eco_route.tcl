@@ -23,6 +23,22 @@ proc lg::eco::signal_nets {inst} {
     return $nets
 }
 
+# Tie the supply pins of new fillers to the block's supply nets, which filler placement leaves open
+proc lg::eco::connect_fillers {block} {
+    set supply [dict create]
+    foreach net [$block getNets] {
+        set type [$net getSigType]
+        if {$type in {POWER GROUND} && ![dict exists $supply $type]} { dict set supply $type $net }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match ECOFILL_* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {[$iterm getNet] eq "NULL" && [dict exists $supply $type]} { $iterm connect [dict get $supply $type] }
+        }
+    }
+}
+
 proc lg::eco::fail {text} {
     puts "FAIL $text"
     error $text
@@ -168,6 +184,7 @@ proc lg::eco::patch {odb moves_file protected_file prefix min_layer max_layer} {
     set keep_free [lmap box $freed { odb::dbBlockage_create $block {*}$box }]
     if {[llength $fillers] > 0} { filler_placement -prefix ECOFILL_ $fillers }
     foreach blockage $keep_free { odb::dbBlockage_destroy $blockage }
+    connect_fillers $block
 
     foreach name [dict keys $changed] { puts "CHANGED $name" }
     foreach box $freed { puts "FREED $box" }
