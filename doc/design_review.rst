@@ -64,7 +64,9 @@ Work that later changes the architecture is reviewed in the same way.
        extraction, and a change list and database as each stage ends.
      - ``test_physical.py``: a blocked pin fails the route, and the retry, the fallback and the record
        are checked.
-     - covered by ``test_recover.py::test_failed_route_falls_back`` on the reduced block (22 min, kept out of CI); ``test_physical.py`` not written
+     - covered by ``test_recover.py::test_failed_route_falls_back`` on the reduced block (kept out of CI);
+       ``test_physical.py`` not written. At full size every first route left markers and every retry
+       was clean (run 2026-12-21-imgpipe-pass)
    * - R5
      - The ECO route rewires dont_touch nets and clock trunks, because the router moves neighbours
        whatever their wire type or dont_touch, and the pass never compared them.
@@ -72,7 +74,8 @@ Work that later changes the architecture is reviewed in the same way.
      - Changed nets are routed in a scratch session from the DEF with every other net held as special
        wiring, then spliced in. A held net whose wiring differs from the start is a failed route.
      - Image pipeline pass: the held-net comparison and the frozen figure ``nets_rerouted``.
-     - reduced block ECO routes: held nets unchanged (run 2026-12-20-eco-route); full size not yet run
+     - held nets unchanged on both sizes; full size: 64,312 held nets, 905 of them clock or dont_touch,
+       and sign-off's frozen check passes (run 2026-12-21-imgpipe-pass)
    * - R6
      - A macro whose only Liberty was named in the typical corner passed validation. The slow and
        fast workers timed the SRAMs as black boxes, hold buffers at their inputs were removed on
@@ -116,13 +119,15 @@ Work that later changes the architecture is reviewed in the same way.
      - Workers stay up and re-read the SPEF, and only one set is alive at a time. The budget holds two
        verify rounds and the Vt stage.
      - Image pipeline pass, with the time of each step and the peak memory.
-     - reduced block: times per step and peak memory recorded; full size not yet run
+     - recorded on both sizes; full size: 50 min of the tool's own time against 30, 3.4 GB for the
+       tool and 8.1 GB for six workers (run 2026-12-21-imgpipe-pass)
    * - R11
      - The result had no GDS, and sign-off's drc and lvs could not pass.
      - moderate
      - A make stage streams the result's GDS from its DEF with KLayout, in the DEF's folder.
      - Image pipeline sign-off on the result: drc and lvs.
-     - reduced block's Vt-only result: drc and lvs pass
+     - drc and lvs pass on the reduced block's Vt-only result and on the full-size result with its
+       physical moves (run 2026-12-21-imgpipe-pass)
    * - R12
      - Removing hold buffers buys under 1% of leakage (2,500 BUFx2_R at 136 pW is 0.34 uW, against
        over 36 uW of SLVT leakage), and spends reroutes at the macro pins, which have the least room.
@@ -131,7 +136,8 @@ Work that later changes the architecture is reviewed in the same way.
        buffers before macro pins go only with hold room at every corner. The report gives the
        leakage saved by each kind of move.
      - Image pipeline pass: the leakage saved by each kind of move.
-     - reduced block: leakage saved by move kind recorded (run 2026-12-20-imgpipe_mini-physical)
+     - recorded on both sizes; full size: Vt swaps 137,014.6 nW, buffer removals 1,062.0 nW, downsizes
+       none (run 2026-12-21-imgpipe-pass)
    * - R13
      - At 65% the platform's 10 um halo around 12 SRAMs takes 21,100 um2, more than the whole core,
        and the CI block's 40 um core is shorter than one SRAM.
@@ -148,7 +154,8 @@ Work that later changes the architecture is reviewed in the same way.
      - ``legrandite noise`` reroutes the pass's own nets unedited three times, and the wirelength bar
        is judged against it.
      - Image pipeline pass: the noise run beside the pass's wirelength change.
-     - noise run on 30 nets of the reduced block recorded; full size not yet run
+     - full size: three reroutes of the pass's 50 nets, guard 3.184 ps and limit +5.916 um, beside a
+       pass that used a provisional 2.0 ps guard (run 2026-12-21-imgpipe-pass)
    * - R15
      - A flip-flop with a smaller master in its ladder is downsized. Its CLK pin changes shape, the
        clock net is rerouted, the route check reports a changed clock net and the whole physical stage

@@ -70,9 +70,9 @@ Figures name the run that made them; `runs/` holds the records.
 | reduced image pipeline start | routed and judged: every sign-off check that applies passes (`runs/signoff.csv`, run 2026-12-20-imgpipe_mini) |
 | full-size image pipeline start | routed and judged at core 890 ps: 23 checks pass, slack, electrical and clocks fail, slack window missed (run 2026-12-21-imgpipe-start); not frozen |
 | tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0005 ps on both (full size: one capacitance count differs, see known issues) |
-| tool: physical stage | cropped ECO route with special wiring first, retry with FIXED neighbours (run 2026-12-21-eco-window); full-size pass: PASS_STATUS |
+| tool: physical stage | cropped ECO route with special wiring first, retry with FIXED neighbours (run 2026-12-21-eco-window); full size: 13 buffer removals routed clean, 64,312 held nets unchanged, and the stage stood after extraction (run 2026-12-21-imgpipe-pass) |
 | reduced block, Vt-only pass judged by sign-off | all four bars pass: typical leakage 12,317.1 -> 5,712.9 nW, -53.6% (run 2026-12-20-imgpipe_mini) |
-| full-size pass judged by sign-off | FULL_STATUS |
+| full-size pass judged by sign-off | all four bars pass on the 890 ps start: typical leakage 152,565.2 -> 53,868.5 nW, -64.7%; the result fails sign-off's grid check (open filler supplies, fixed since) as well as the start's slack, electrical and clocks (run 2026-12-21-imgpipe-pass) |
 | planted faults | 8 live rows caught, 2 marked gone (tests/faults/faults.tsv) |
 
 ## Known issues
@@ -90,8 +90,10 @@ Figures name the run that made them; `runs/` holds the records.
    `repair_design`; the hook that repairs them again is given in the start's record and has not run
    in the flow. A run at core 945, pixel 995 and bus 725 ps reached global route with no negative
    slack and was stopped during detailed routing to free the machine.
-3. An ECO route of 50 nets spread over the full-size die takes about ECO_TIME, and of 200 nets about
-   15 minutes an attempt, because the changed nets' windows still cover 40% to 63% of the die. The
+3. At full size an ECO route with its check and retry takes 10 to 25 minutes: 13 changed nets took
+   629 s of routing and 430 s of route checks (run 2026-12-21-imgpipe-pass), each check running the
+   router's checker over the whole die, and 200 nets took 15 minutes for the first route alone,
+   because the changed nets' windows still cover 40% to 63% of the die. The
    full-size pass is therefore held to 50 rerouted nets (`rerouted_nets` in its configuration). CI
    runs the Vt stage alone on the reduced block; the physical stage runs there only in
    `make test-route`.
@@ -105,8 +107,9 @@ Figures name the run that made them; `runs/` holds the records.
    detailed routing, the bench 3.5 minutes, the block tests 4.8, the CI pass with its sign-off runs
    10.8 and the faults 1.5. `make test` now runs the bench beside the flow and the last three beside
    each other, which has not been timed in a fresh clone.
-6. The Vt stage at full size takes VT_TIME for 15,748 candidates in batches of 2,000, above the
-   10 minutes of the pass budget. Each back-out round re-times every scenario (about 25 s), and a
+6. The Vt stage at full size took 2,447 s (41 minutes) for 15,748 candidates in batches of 2,000, and
+   the pass 50 minutes of the tool's own time, reroutes aside, against the budget's 10 and 30
+   (run 2026-12-21-imgpipe-pass). Each back-out round re-times every scenario (about 25 s), and a
    batch of 2,000 swaps takes 17 to 20 s per scenario to apply, because each swap remakes the instance
    to keep incremental timing exact (swapMaster left endpoints up to 0.42 ps off a fresh session).
 7. Some Vt groups hold two drive strengths, because the kit's LEF for them is identical apart from the
@@ -126,7 +129,8 @@ Figures name the run that made them; `runs/` holds the records.
 12. A second draw of sign-off's mutants on the full RTL (`--seed 2`) caught 13 of 20 in control logic,
     under the 14 needed; the default draw passes (28 of 30, 16 of 20).
 13. The result netlist of a pass with physical moves is written from the flattened ECO database, with
-    plain names and new `ECOFILL_` fillers. NETLIST_STATUS
+    plain names and new `ECOFILL_` fillers. Sign-off's equiv and frozen checks passed on the full-size
+    result with 13 buffer removals (run 2026-12-21-imgpipe-pass).
 14. `config.py` insists that every configured file exists; `cli.py` works around it for `--noise` and
     `--nets` by replacing the reader's file check for those keys.
 15. On the full-size start the tool counts no capacitance miss at TT where sign-off counts one
@@ -139,4 +143,14 @@ Figures name the run that made them; `runs/` holds the records.
 18. The flow merges the GDS again on every call, with a new date inside, so the start's make target
     copies the GDS only with a changed database.
 19. The full-size pass ran with a provisional physical guard of 2.0 ps given as `noise_ps`, beside its
-    noise run, because the two would not have fit one after the other in the session. NOISE_STATUS
+    noise run, because the two would not have fit one after the other in the session. The noise run then measured
+    a guard of 3.184 ps, so by the specification's procedure the pass has to be run again with that
+    report, which has not been done.
+20. The first full-size result failed sign-off's grid check: the 26 fillers that the ECO put in freed
+    sites had their supply pins open. The tool now ties them, which was checked on that result's
+    database but not with a new pass.
+21. When the start's worst setup slack is negative, the floor of every endpoint at or above it is
+    below zero, and a pass may add setup misses while WNS and TNS improve: the full-size pass took
+    func/SS from 4 to 12 misses with WNS -6.28 -> -3.13 ps and TNS -10.93 -> -9.04 ps. The bars do
+    not count setup misses.
+
