@@ -75,7 +75,9 @@ derived with, and the worst path moved to the input FIFO's read data.
 A run at core 945 ps, pixel 995 ps and bus 725 ps (`CORE_PS`, `PIXEL_PS` and `BUS_PS` on make's command
 line, into a separate build folder) was started from these global-route figures: 945 ps gives the core
 54 ps more than 890 ps, which puts it near the repair margin of 40 ps at global route, and 725 ps gives
-the bus 35 ps more.
+the bus 35 ps more. That run reached global route with no negative setup slack (`report_wns` gave
+0.00 after repair and power recovery) and was stopped in detailed routing, to free the machine for the
+tool's pass. It did not have the slew fix below.
 
 ## Slew misses: power recovery downsizes drivers after the last repair
 
