@@ -71,11 +71,8 @@ START_FILES := 6_final.odb 6_final.v 6_final.def 6_final.sdc
 
 # tests run in CI
 .PHONY: unit unit-block bench ci-block faults
-# The bench runs beside the flow, and the block tests, the pass and the faults beside each other, because
-# each only reads the start.
-test: unit
-	$(MAKE) -j2 -Oline bench imgpipe_mini-start
-	$(MAKE) -j3 -Oline NOFLOW=1 unit-block ci-block faults
+# Serial on purpose: the flow's own Makefile races under -j (2_1_floorplan.sdc has no rule of its own).
+test: unit bench imgpipe_mini-start unit-block ci-block faults
 unit:
 	$(PYTHON) -m pytest -v -m "not block" tests/unit
 unit-block: imgpipe_mini-start

@@ -105,8 +105,9 @@ Figures name the run that made them; `runs/` holds the records.
 5. CI takes longer than its 20-minute aim. A fresh-clone run of `.ci/run` took 71 minutes on a loaded
    machine; on this machine the reduced block's flow took 34 minutes on 4 cores, 23 of them in
    detailed routing, the bench 3.5 minutes, the block tests 4.8, the CI pass with its sign-off runs
-   10.8 and the faults 1.5. `make test` now runs the bench beside the flow and the last three beside
-   each other, which has not been timed in a fresh clone.
+   10.8 and the faults 1.5; the last landing's CI took 48 minutes. Running the parts side by side was
+   tried and dropped: under `make -j` the flow's own Makefile stops with "No rule to make target
+   2_1_floorplan.sdc".
 6. The Vt stage at full size took 2,447 s (41 minutes) for 15,748 candidates in batches of 2,000, and
    the pass 50 minutes of the tool's own time, reroutes aside, against the budget's 10 and 30
    (run 2026-12-21-imgpipe-pass). Each back-out round re-times every scenario (about 25 s), and a
