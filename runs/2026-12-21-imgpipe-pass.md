@@ -57,7 +57,7 @@ again after a reroute, and coupling to the rerouted nets reaches far.
 
 ## Vt stage and the whole pass
 
-The Vt stage swapped 12,281 cells in 8 batches of up to 2,000, against the 1 ps guard on the
+The Vt stage kept 12,281 swaps and backed 3,807 out, in 9 batches of up to 2,000, against the 1 ps guard on the
 extracted parasitics of the physical stage's wiring. From `build/imgpipe/result/summary.txt` (the
 tool's leakage is Liberty's state average, for information; sign-off's figure is below):
 
