@@ -67,7 +67,7 @@ Figures name the run that made them; `runs/` holds the records.
 |---|---|
 | specification, review table | written |
 | image pipeline RTL and bench | written; every bench run passes on both sizes |
-| reduced image pipeline start | routed and judged: every sign-off check that applies passes (`runs/signoff.csv`, run 2026-12-20-imgpipe_mini) |
+| reduced image pipeline start | routed and judged: all 26 sign-off checks that apply pass (`signoff run signoff/imgpipe_mini.toml --record` of 2026-12-21, figures in `runs/signoff.csv`) |
 | full-size image pipeline start | routed and judged at core 890 ps: 23 checks pass, slack, electrical and clocks fail, slack window missed (run 2026-12-21-imgpipe-start); not frozen |
 | tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0005 ps on both (full size: one capacitance count differs, see known issues) |
 | tool: physical stage | cropped ECO route with special wiring first, retry with FIXED neighbours (run 2026-12-21-eco-window); full size: 13 buffer removals routed clean, 64,312 held nets unchanged, and the stage stood after extraction (run 2026-12-21-imgpipe-pass) |
