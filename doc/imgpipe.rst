@@ -406,3 +406,69 @@ A reset of one domain alone has these effects.
        acknowledge it still holds.
 
 The held set is not reset, so a bus reset can never change the data that the core is capturing.
+
+Floorplan
+---------
+
+The twelve line buffers are fakeram7_256x32 macros of 8.36 x 42 um (351 um2 each, 4,213 um2 in all).
+They stand in two columns of six along the left and right edges of the core, the left column mirrored,
+so that the pins on each macro's left edge face the logic in the middle. The columns are filled from
+the top in pipeline order, so each filter's buffers lie next to one another.
+
+The logic was planned at about 48,000 cells of about 0.11 um2, or 5,300 um2. Synthesis gives more
+(55,194 cells), and the tree, hold repair and timing repair bring the placed standard-cell area to
+about 8,400 um2. The core is sized for 65% utilisation with the macros counted:
+
+.. math::
+
+   A_{core} = \frac{8{,}400 + 4{,}213}{0.65} \approx 19{,}400\ \mu m^2
+
+A core of 72.36 x 270 um (19,537 um2) gives that. Its width leaves a channel of 55.6 um between the
+columns, and its height takes six macros of 42 um with gaps of 2.16 um (262.8 um). The die adds 2.16 um
+on every side.
+
+Each macro has a blockage halo of 2 um. The platform's halo of 10 um would take about 21,100 um2
+around twelve macros, more than the whole core.
+
+The reduced block has two macros on a core of 45.36 x 47.52 um, which is as small as their height of
+42 um allows. Its utilisation is what results, and is not set.
+
+Clock periods
+-------------
+
+The periods are set so that the worst slow-corner setup slack at sign-off lies between 5% and 10% of
+each clock's period. They were derived from the reports of two runs of the full-size block.
+
+* At core 890 ps, the flow's timing repair at global route could not reach its margin, and stopped at
+  -13.6 ps. Detailed routing then gave back 7 ps, and sign-off read -6.3 ps. The core logic can
+  therefore be brought to about 896 ps. In mode ``pixel`` the same logic runs on ``pixel_clk`` through
+  the clock mux, which costs about 39 ps (-0.4 ps at 935 ps against -6.3 ps at 890 ps).
+* At core 945 ps, repair reached its margin of 40 ps, and the flow's power recovery then took the
+  worst slack down to 20 ps, because it keeps no margin of its own. The flow therefore repairs setup
+  again after power recovery (``flow/pre_grt.tcl``), and the final slack follows the repair margin.
+
+From these, with 7 ps gained in routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ps)
+     - expected slack (ps)
+     - window (ps)
+   * - ``core_clk``
+     - 975
+     - 72 (the margin of 65, plus 7)
+     - 49 to 98
+   * - ``pixel_clk`` (core logic in mode ``pixel``)
+     - 1015
+     - about 72 (975 + 40 for the mux)
+     - 51 to 102
+   * - ``bus_clk``
+     - 750
+     - 59 (limited by the logic: -8.2 ps at 690 ps, plus 60 and 7)
+     - 38 to 75
+
+``SETUP_SLACK_MARGIN`` is 65 ps for the full-size block, which the core logic can reach at 975 ps
+(975 - 896 = 79 ps). The reduced block runs at core 440 ps, pixel 480 ps and bus 520 ps, with a margin
+of 25 ps.

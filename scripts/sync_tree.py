@@ -42,7 +42,8 @@ def invalidate(changed: list, results: Path) -> None:
         top = relative.parts[0]
         if top == "flow" and relative.suffix == ".mk" and relative.stem not in (block, "common"):
             continue
-        if top == "rtl" or relative.name == "synth.tcl":
+        # the block's settings hold the periods, which synthesis writes into its SDC
+        if top == "rtl" or relative.name == "synth.tcl" or (top == "flow" and relative.suffix == ".mk"):
             stage = 1
         elif top == "flow" or relative == Path("sdc/func.sdc"):
             stage = 2

@@ -5,26 +5,26 @@ kit = "asap7"
 cells = 48000
 
 [timing]
-max_delay_ns = 0.935
+max_delay_ns = 1.015
 
 [[timing.clock]]
 name = "core_clk"
-period_ns = 0.89
+period_ns = 0.975
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "pixel_clk"
-period_ns = 0.935
+period_ns = 1.015
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "bus_clk"
-period_ns = 0.69
+period_ns = 0.75
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "core_gclk"
-period_ns = 0.935
+period_ns = 1.015
 uncertainty_ns = [0.01, 0.02]
 modes = ["pixel"]
 
