@@ -340,9 +340,24 @@ The pass
    worst slack is below its estimated delay increase plus the guard is skipped. Failing batches are
    backed out as in step 3. No reroute follows.
 
+   During the back-out rounds the workers swap masters in place, which the timer updates
+   incrementally. The timer keeps the old cell's timing graph after an in-place swap, so once a batch
+   passes, every cell swapped in place is deleted and made again with its present master, its nets'
+   parasitics are read again, and the batch is timed once more. It is kept only if it passes that
+   timing too. Other edits make the cell again at once. Reading parasitics makes the timer update the
+   whole block (about 20 s at 64,000 cells), which is why the rounds do without it. A cell that the SDC
+   names is always swapped in place and never made again, so that the constraints on it keep their
+   object.
+
 8. Write the change list, ``result.odb``, ``result.def``, ``result.v``, the report and
    ``rerouted_nets.txt``. The change list and a database are also written as each stage ends, so a
-   stopped pass leaves its last verified state.
+   stopped pass leaves its last verified state. The workers are then closed, and a fresh set times
+   ``result.odb`` with the parasitics that stand. The end figures in ``summary.txt`` and the verdict
+   against the final floors come from that fresh timing, because the sign-off SDC helper chooses the
+   reference registers of the port budgets when a session reads the SDC. An edited session keeps the
+   start's choice, and a fresh load of the result can choose another register and move every port
+   path of that clock a little (0.09 ps was seen on the reduced block). Where the two timings differ
+   by more than 0.001 ps, the summary notes the largest difference.
 
 Because every Vt swap is chosen on the wiring that is finally written, a dropped physical stage leaves
 behind no swap that was timed against moves that were taken out. With ``physical = false`` or
@@ -493,7 +508,8 @@ Reason codes:
 
 ``summary.txt`` gives the start and end figures of each scenario, the leakage at every corner before
 and after, the leakage saved by each kind of move, the count of each reason code, the time of each
-step and the peak memory of the tool and its workers. The tool's leakage is the plain average over
+step, the time spent waiting on each kind of worker request (timing, pin and path queries, edits and
+the remaking of cells swapped in place) and the peak memory of the tool and its workers. The tool's leakage is the plain average over
 Liberty's states, whereas sign-off weights the states by its workload, and the two can differ a little.
 Only sign-off's figure judges the leakage bar.
 
@@ -517,7 +533,7 @@ Commands
    * - ``legrandite replay CONFIG --changes FILE --out DIR [--no-pass] [--nets FILE]``
      - replays a change list, then runs a pass unless ``--no-pass`` is given
    * - ``legrandite noise CONFIG --nets FILE --out DIR``
-     - reroutes the listed nets unedited three times from the start, varying the router, and reports
+     - reroutes the listed nets unedited three times from the start, side by side, varying the router, and reports
        the largest endpoint slack loss (ps) and the largest growth of signal wirelength (um) against
        the start
 

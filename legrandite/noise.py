@@ -145,12 +145,18 @@ def noise(config, nets, out_dir, runs=3) -> int:
         start = _time(pool, scenarios, start_spefs)
         physical._say(log, f"start timed in {len(scenarios)} scenarios "
                            f"({sum(len(figures.endpoints) for figures in start.values())} endpoint entries)")
-        for run in range(1, runs + 1):
+        # The reroutes are independent of one another, so they run side by side.
+        def reroute(run):
             folder = out_dir / f"run{run}"
             result = physical.run_eco(config, odb, [], folder, log, reroute=nets, seed=run, reference=reference)
             if not result.ok:
                 raise ToolError(f"noise run {run}: the unedited reroute failed its check ({result.reason})")
-            spefs = _extract_all(config, result.odb, folder, log)
+            return result, _extract_all(config, result.odb, folder, log)
+
+        with ThreadPoolExecutor(max_workers=runs) as executor:
+            routed = list(executor.map(reroute, range(1, runs + 1)))
+
+        for run, (result, spefs) in enumerate(routed, 1):
             now = _time(pool, scenarios, spefs)
             loss = {"setup": 0.0, "hold": 0.0}
             changed = 0

@@ -1,5 +1,6 @@
 # Recovery pass
 
+import contextlib
 import copy
 import gzip
 import re
@@ -33,6 +34,7 @@ class Progress:
         self.stream = stream
         self.began = time.monotonic()
         self.clock = report.Clock()
+        self.requests = report.Clock()
         self.step = None
         self.step_began = self.began
         self.finished = False
@@ -78,9 +80,22 @@ class Session:
         self.pin_timing: dict[str, dict[str, classify.PinTiming]] = {}
         self.changes: ChangeList | None = None
         self.worker_peaks: dict[str, float] = {}
+        self.stale = False
 
     def progress(self, text: str):
         self.progress_log.say(text)
+
+    def request_times(self) -> str:
+        steps = self.progress_log.requests.steps
+        return ", ".join(f"{kind} {seconds:.1f} s" for kind, seconds in steps) or "none"
+
+    @contextlib.contextmanager
+    def timed(self, kind: str):
+        began = time.monotonic()
+        try:
+            yield
+        finally:
+            self.progress_log.requests.add(kind, time.monotonic() - began)
 
     # Start-up
 
@@ -137,7 +152,8 @@ class Session:
 
     def measure(self):
         # Workers print only the endpoints that changed since their last report, so keep the last figures.
-        texts = self.pool.broadcast("lg::summary\nlg::endpoints -changed\nlg::electrical")
+        with self.timed("measure"):
+            texts = self.pool.broadcast("lg::summary\nlg::endpoints -changed\nlg::electrical")
         previous = self.last_figures or {}
         self.last_figures = {name: timing.parse_figures(name, text, previous.get(name)) for name, text in texts.items()}
         return self.last_figures
@@ -153,7 +169,9 @@ class Session:
         for first in range(0, len(pins), PIN_QUERY_CHUNK):
             chunk = pins[first:first + PIN_QUERY_CHUNK]
             command = "lg::pins {" + " ".join(tcl_word(pin) for pin in chunk) + "}"
-            for name, text in self.pool.broadcast(command).items():
+            with self.timed("pin query"):
+                answers = self.pool.broadcast(command)
+            for name, text in answers.items():
                 try:
                     result[name].update(classify.parse_pin_timing(text))
                 except ValueError as error:
@@ -195,7 +213,8 @@ class Session:
                "if {$_to ne \"NULL\" && $_to ne \"\"} {\n"
                f"  foreach _end [find_timing_paths -to $_to -path_delay {delay} -group_path_count 1] {{\n"
                "    foreach _pin [[$_end path] pins] {puts \"PP [get_full_name $_pin]\"}\n  }\n}")
-        text = self.call(scenario, tcl)
+        with self.timed("path query"):
+            text = self.call(scenario, tcl)
         return [line[3:] for line in text.splitlines() if line.startswith("PP ")]
 
     def tns_paths(self, scenario: str) -> list[str]:
@@ -247,14 +266,35 @@ class Session:
             if candidate.move == "remove_buffer":
                 script.append(f"lg::remove_buffer {tcl_word(candidate.instance)}")
             else:
-                script.append(f"lg::swap {tcl_word(candidate.instance)} {tcl_word(candidate.target)}")
-        answers = self.pool.broadcast("\n".join(script))
+                command = self.swap_command(stage)
+                script.append(f"{command} {tcl_word(candidate.instance)} {tcl_word(candidate.target)}")
+        with self.timed("apply"):
+            answers = self.pool.broadcast("\n".join(script))
         first = next(iter(answers.values()))
         replies = [line for line in first.splitlines() if line.startswith("OK")]
         if len(replies) != len(batch):
             raise ToolError(f"worker answered {len(replies)} of {len(batch)} edits")
         for candidate, reply in zip(batch, replies):
             candidate.change = self.record(candidate, stage, reply)
+
+    def swap_command(self, stage: str) -> str:
+        # Vt swaps are tried in place and remade once their batch has settled; see lg::swap_in_place.
+        if stage == "vt":
+            self.stale = True
+            return "lg::swap_in_place"
+        return "lg::swap"
+
+    def true_up(self) -> bool:
+        """Remakes the cells swapped in place; True if any were, so that the batch must be timed again."""
+        if not self.stale:
+            return False
+        self.stale = False
+        with self.timed("true-up"):
+            answers = self.pool.broadcast("lg::true_up")
+        for name, text in answers.items():
+            if not any(line.startswith("OK") for line in text.splitlines()):
+                raise ToolError(f"worker {name} did not answer lg::true_up")
+        return True
 
     def record(self, candidate: Candidate, stage: str, reply: str) -> Change:
         name = candidate.instance
@@ -284,10 +324,12 @@ class Session:
                               f"{tcl_word(change.in_net)} {tcl_word(change.out_net)} {x} {y} {orient}")
                 self.connectivity.restore_buffer(change.instance)
             else:
-                script.append(f"lg::swap {tcl_word(change.instance)} {tcl_word(change.from_master)}")
+                command = self.swap_command(change.stage)
+                script.append(f"{command} {tcl_word(change.instance)} {tcl_word(change.from_master)}")
                 self.connectivity.swap(change.instance, change.from_master)
         if script:
-            self.pool.broadcast("\n".join(script))
+            with self.timed("undo"):
+                self.pool.broadcast("\n".join(script))
 
     def record_back_out(self, candidate: Candidate, violation):
         self.changes.back_out(candidate.change, Failure(violation.check, violation.scenario,
@@ -741,10 +783,8 @@ class Pass:
         self.progress.enter("write")
         session = self.session
 
-        # Judge the result against the sign-off bars
-        final = session.measure()
-        failing = session.violations(final, timing.final_floors(session.start_figures))
         # Write the outputs
+        live = session.measure()
         self.write_layout(self.out / "result")
         session.changes.write(self.out / "changes.tcl")
         (self.out / "rerouted_nets.txt").write_text("".join(f"{net}\n" for net in sorted(self.rerouted)))
@@ -753,6 +793,16 @@ class Pass:
         if self.replay_lines:
             replayer.write_tsv(self.out / "replay.tsv", self.replay_lines, session.changes)
         session.close()
+
+        # Judge the written result in fresh workers, as sign-off loads it. The sign-off SDC helper picks
+        # its I/O reference registers when a session reads the SDC, so an edited session can differ.
+        self.progress.say("timing the written result in fresh workers")
+        final = self.fresh_figures(self.out / "result.odb")
+        failing = session.violations(final, timing.final_floors(session.start_figures))
+        shift = _largest_shift(live, final)
+        if shift is not None and shift[0] > 1e-3:
+            self.notes.append(f"fresh workers differ from the pass's own timing by up to {shift[0]:.4f} ps "
+                              f"({shift[1]} {shift[2]})")
         self.progress.enter_none()
         result = "meets every floor" if not failing else f"{len(failing)} floors broken, first: {_violation(failing[0])}"
         summary = report.Summary(
@@ -764,6 +814,7 @@ class Pass:
             typical=self.config.typical.name,
             rows=self.rows,
             clock=self.progress.clock,
+            requests=self.progress.requests,
             worker_peaks_mb=session.worker_peaks,
             result=result,
             notes=self.notes,
@@ -774,6 +825,16 @@ class Pass:
         saved = 100.0 * (before - after) / before if before else 0.0
         self.progress.say(f"leakage at {typical}: {before:.3f} -> {after:.3f} nW ({saved:.2f}% saved); {result}")
         return 0 if not failing else 1
+
+    def fresh_figures(self, odb: Path) -> dict[str, timing.StartFigures]:
+        pool = workers.Pool(self.session.scenarios, self.config, self.out / "logs" / "result", odb=odb,
+                            spefs=self.spefs)
+        try:
+            with self.session.timed("fresh result timing"):
+                texts = pool.broadcast("lg::summary\nlg::endpoints\nlg::electrical")
+        finally:
+            pool.close()
+        return {name: timing.parse_figures(name, text) for name, text in texts.items()}
 
     def run(self, replay_file: Path | None = None, replay_only: bool = False):
         try:
@@ -901,6 +962,22 @@ class ReplayStage(Stage):
         for candidate in pending:
             candidate.saved_nw = max(candidate.saved_nw, 1e-12)
         return super().run(pending)
+
+
+def _largest_shift(before, after):
+    """(ps, scenario, endpoint) of the largest slack difference between two timings of one layout."""
+    largest = None
+    for name, figures in after.items():
+        earlier = before.get(name)
+        if earlier is None:
+            continue
+        for pin, slacks in figures.endpoints.items():
+            for old, new in zip(earlier.endpoints.get(pin, (None, None)), slacks):
+                if old is None or new is None:
+                    continue
+                if largest is None or abs(new - old) > largest[0]:
+                    largest = (abs(new - old), name, pin)
+    return largest
 
 
 def _violation(violation) -> str:

@@ -90,6 +90,7 @@ class Summary:
     typical: str
     rows: list
     clock: Clock
+    requests: Clock
     worker_peaks_mb: dict[str, float]
     result: str
     notes: list[str] = field(default_factory=list)
@@ -139,6 +140,10 @@ def write_summary(path: Path, summary: Summary):
     for step, seconds in summary.clock.steps:
         lines.append(f"{step:24} {seconds:9.1f}")
     lines.append(f"{'total':24} {sum(seconds for _, seconds in summary.clock.steps):9.1f}")
+
+    lines += ["", "Time in worker requests (s)", ""]
+    for kind, seconds in summary.requests.steps:
+        lines.append(f"{kind:24} {seconds:9.1f}")
 
     lines += ["", "Peak memory (MB)", ""]
     lines.append(f"{'tool':24} {tool_peak_mb():9.0f}")

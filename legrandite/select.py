@@ -108,6 +108,8 @@ class Stage:
             for candidate in batch:
                 candidate.decide("applied", "applied", candidate.scenario, candidate.slack_ps)
             retry = self.settle(batch)
+            self.session.progress(f"{self.name} batch {self.batches}: time in requests so far: "
+                                  f"{self.session.request_times()}")
             self.applied += [candidate for candidate in batch if candidate.state == "applied"]
             pending += retry
             if self.total_nets is not None and len(self.touched()) >= self.total_nets:
@@ -132,6 +134,9 @@ class Stage:
             figures = self.session.measure()
             failing = self.session.violations(figures, self.current_floors())
             if not failing:
+                # Cells swapped in place are remade and the batch timed once more before it is kept.
+                if self.session.true_up():
+                    continue
                 break
             blamed = self.blame(failing, live, thorough=round_number >= THOROUGH_AFTER)
             self.session.undo([candidate for candidate, _ in blamed])

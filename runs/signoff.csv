@@ -14,16 +14,16 @@ imgpipe,synth_cells,55182
 imgpipe,timed_endpoints,16988
 imgpipe,wire_length_um,243583
 imgpipe_mini,bench_cycles,1047
-imgpipe_mini,cell_area_um2,536.923
+imgpipe_mini,cell_area_um2,538.979
 imgpipe_mini,core_area_um2,2155.51
 imgpipe_mini,die_area_um2,2575.41
 imgpipe_mini,excepted_endpoints,204
 imgpipe_mini,exceptions,22
-imgpipe_mini,hold_slack_ns,0.008826
+imgpipe_mini,hold_slack_ns,0.010064
 imgpipe_mini,max_delays_ns,1.44
 imgpipe_mini,period_ns,0.44
-imgpipe_mini,power_mw,15.6283
-imgpipe_mini,setup_slack_ns,0.002398
+imgpipe_mini,power_mw,15.6473
+imgpipe_mini,setup_slack_ns,0.003798
 imgpipe_mini,synth_cells,3366
 imgpipe_mini,timed_endpoints,1966
-imgpipe_mini,wire_length_um,10027.1
+imgpipe_mini,wire_length_um,10049.5

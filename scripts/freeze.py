@@ -14,9 +14,13 @@ def digests(root: Path, folders: list[str], manifest: Path) -> dict[str, str]:
     found = {}
     for folder in folders:
         base = root / folder
-        if not base.is_dir():
-            raise SystemExit(f"freeze: no folder {base}")
-        for path in sorted(base.rglob("*")):
+        if base.is_file():
+            paths = [base]
+        elif base.is_dir():
+            paths = sorted(base.rglob("*"))
+        else:
+            raise SystemExit(f"freeze: no folder or file {base}")
+        for path in paths:
             if path.is_file() and path.resolve() != manifest.resolve():
                 found[path.relative_to(root).as_posix()] = hashlib.sha256(path.read_bytes()).hexdigest()
     return found
@@ -47,7 +51,7 @@ def main() -> int:
     parser.add_argument("manifest", type=Path)
     parser.add_argument("--root", type=Path, default=Path("."))
     action = parser.add_mutually_exclusive_group(required=True)
-    action.add_argument("--write", nargs="+", metavar="FOLDER", help="folders to freeze, relative to the root")
+    action.add_argument("--write", nargs="+", metavar="PATH", help="folders and files to freeze, relative to the root")
     action.add_argument("--check", action="store_true")
     args = parser.parse_args()
 

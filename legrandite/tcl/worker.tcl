@@ -5,6 +5,7 @@ namespace eval lg {
     variable cache [dict create]
     variable reported [dict create]
     variable pending [dict create]
+    variable stale [dict create]
     variable named_cells [dict create]
     variable named_nets [dict create]
     variable setup
@@ -435,9 +436,52 @@ proc lg::signal_terms {inst} {
 proc lg::swap {args} {
     variable named_cells
     variable pending
-    if {[llength $args] == 0 || [llength $args] % 2} { error "usage: lg::swap INST MASTER ?INST MASTER ...?" }
+    dict for {inst master} [lg::swap_edits $args] {
+        if {[dict exists $named_cells [string map {\\ {}} [$inst getName]]]} {
+            if {![$inst swapMaster $master]} { error "swapMaster refused [$master getName] on [$inst getName]" }
+        } else {
+            foreach net [lg::remake $inst $master] { dict set pending $net 1 }
+        }
+        puts OK
+    }
+    variable cache [dict create]
+}
+
+# Swap masters in place, for trial edits that back-out rounds re-time many times. Reading parasitics
+# again makes the timer update the whole block (about 20 s at 64,000 cells), while an in-place swap is
+# timed incrementally. The cells keep the small error described above until lg::true_up remakes them.
+proc lg::swap_in_place {args} {
+    variable stale
+    dict for {inst master} [lg::swap_edits $args] {
+        if {![$inst swapMaster $master]} { error "swapMaster refused [$master getName] on [$inst getName]" }
+        dict set stale [$inst getName] 1
+        puts OK
+    }
+    variable cache [dict create]
+}
+
+# Remake every cell swapped in place since the last call, so that the figures equal a fresh session's.
+proc lg::true_up {} {
+    variable stale
+    variable named_cells
+    variable pending
+    set count 0
+    foreach name [dict keys $stale] {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || [dict exists $named_cells [string map {\\ {}} $name]]} continue
+        foreach net [lg::remake $inst [$inst getMaster]] { dict set pending $net 1 }
+        incr count
+    }
+    set stale [dict create]
+    variable cache [dict create]
+    puts "OK $count"
+}
+
+# Check INST MASTER pairs; returns a dictionary of instance and master objects.
+proc lg::swap_edits {words} {
+    if {[llength $words] == 0 || [llength $words] % 2} { error "usage: lg::swap INST MASTER ?INST MASTER ...?" }
     set edits {}
-    foreach {name target} $args {
+    foreach {name target} $words {
         set inst [lg::instance $name]
         set master [lg::master $target]
         set pins [lsort [lmap term [[$inst getMaster] getMTerms] { $term getName }]]
@@ -447,15 +491,7 @@ proc lg::swap {args} {
         if {[dict exists $edits $inst]} { error "$name is named twice" }
         dict set edits $inst $master
     }
-    dict for {inst master} $edits {
-        if {[dict exists $named_cells [string map {\\ {}} [$inst getName]]]} {
-            if {![$inst swapMaster $master]} { error "swapMaster refused [$master getName] on [$inst getName]" }
-        } else {
-            foreach net [lg::remake $inst $master] { dict set pending $net 1 }
-        }
-        puts OK
-    }
-    variable cache [dict create]
+    return $edits
 }
 
 # Make an instance again in place with another master; returns the names of its signal nets.

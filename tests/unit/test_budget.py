@@ -30,6 +30,12 @@ class Workers:
     def progress(self, text):
         progress(text)
 
+    def request_times(self):
+        return "none"
+
+    def true_up(self):
+        return False
+
     def measure(self):
         return {}
 

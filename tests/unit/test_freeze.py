@@ -105,3 +105,21 @@ def test_missing_frozen_folder_fails(frozen):
     status, output = freeze(manifest, root, "--check")
     assert status == 1
     assert "block/rtl" in output
+
+
+def test_frozen_single_file_is_checked(tmp_path):
+    root = tmp_path / "tree"
+    for name, text in FILES.items():
+        (root / name).parent.mkdir(parents=True, exist_ok=True)
+        (root / name).write_text(text)
+    manifest = tmp_path / "block.sha256"
+    status, output = freeze(manifest, root, "--write", "block/rtl", "block/notes.txt")
+    assert status == 0, output
+    status, output = freeze(manifest, root, "--check")
+    assert status == 0 and "3 files, 0 differences: PASS" in output
+
+    # Change the single frozen file
+    (root / "block" / "notes.txt").write_text("changed\n")
+    status, output = freeze(manifest, root, "--check")
+    assert status == 1
+    assert "changed: block/notes.txt" in output
