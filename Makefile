@@ -63,16 +63,21 @@ START_FILES := 6_final.odb 6_final.v 6_final.def 6_final.sdc
 
 # the start judged by sign-off in a fresh process
 %-signoff-start: %-start
-	signoff run signoff/$*.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out $(BUILD)/signoff/$*-start
+	signoff run signoff/$*.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(RECORD),--record) \
+	  --out $(BUILD)/signoff/$*-start
 
 # the tool's own reading of the start
 %-check: %-start
 	bin/legrandite check $(CASES)/imgpipe/pass/$*.toml --out $(BUILD)/$*/check
 
 # tests run in CI
-.PHONY: unit unit-block bench ci-block faults
+.PHONY: frozen unit unit-block bench ci-block faults
 # Serial on purpose: the flow's own Makefile races under -j (2_1_floorplan.sdc has no rule of its own).
-test: unit bench imgpipe_mini-start unit-block ci-block faults
+test: frozen unit bench imgpipe_mini-start unit-block ci-block faults
+
+# the full-size image pipeline's sources and flow settings against their manifest
+frozen:
+	$(PYTHON) scripts/freeze.py $(CASES)/imgpipe/frozen.sha256 --check
 unit:
 	$(PYTHON) -m pytest -v -m "not block" tests/unit
 unit-block: imgpipe_mini-start
@@ -127,3 +132,11 @@ ci-block:
 	$(MAKE) imgpipe_mini-signoff-start SIGNOFF_ONLY=$(CI_CHECKS)
 	$(MAKE) imgpipe_mini-signoff-result SIGNOFF_ONLY=$(CI_CHECKS) ROUTE=0
 	$(MAKE) imgpipe_mini-judge ROUTE=0
+
+# a block's whole chain, one step after another: the start and its recorded sign-off run, the
+# correlation, one pass with its noise run and reroute, the result's sign-off run and the bars
+%-chain:
+	$(MAKE) $*-signoff-start RECORD=1
+	$(MAKE) $*-correlate
+	$(MAKE) $*-signoff-result ROUTE=1
+	$(MAKE) $*-judge ROUTE=1
