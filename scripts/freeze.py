@@ -31,7 +31,7 @@ def read_manifest(path: Path) -> tuple[list[str], dict[str, str]]:
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip() or line.startswith("# sha256"):
             continue
-        if line.startswith("# folders "):
+        if line.startswith("# paths ") or line.startswith("# folders "):
             folders = line.split()[2:]
             continue
         # Paths may hold spaces, so only the first space parts the digest from the path.
@@ -42,7 +42,7 @@ def read_manifest(path: Path) -> tuple[list[str], dict[str, str]]:
             raise SystemExit(f"freeze: {path}:{number}: {name} is listed twice")
         entries[name] = digest
     if not folders:
-        raise SystemExit(f"freeze: {path} names no folders")
+        raise SystemExit(f"freeze: {path} names no paths")
     return folders, entries
 
 
@@ -58,7 +58,7 @@ def main() -> int:
     # Write the manifest
     if args.write:
         entries = digests(args.root, args.write, args.manifest)
-        lines = [HEADER, "# folders " + " ".join(args.write)]
+        lines = [HEADER, "# paths " + " ".join(args.write)]
         lines += [f"{digest} {name}" for name, digest in sorted(entries.items())]
         args.manifest.write_text("\n".join(lines) + "\n")
         print(f"freeze: {len(entries)} files in {args.manifest}")

@@ -32,7 +32,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the unit tests, the image pipeline's bench on the full and the reduced RTL, the reduced block
+It checks the full-size image pipeline's frozen sources and flow settings against their hash manifest
+(`tests/cases/imgpipe/frozen.sha256`, written by `scripts/freeze.py`), and runs the unit tests, the
+image pipeline's bench on the full and the reduced RTL, the reduced block
 from RTL through the flow, the block tests on its start, sign-off on the start and on the tool's
 Vt-only result, the four bars, and the planted faults. The one test that runs an ECO route
 (`make test-route`, about 20 minutes) is kept out of CI by its time. It needs the tools of this machine (OpenROAD, Yosys,
@@ -56,6 +58,7 @@ file and removes the flow's results from the first stage that a changed file fee
 | `make imgpipe-recover` | one pass of the tool on those nets (`ROUTE=0`: the Vt stage alone) |
 | `make imgpipe-signoff-result` | streams the result's GDS and judges it with sign-off |
 | `make imgpipe-judge` | the four bars, from both sign-off runs |
+| `make imgpipe-chain` | all of the above, one after another, with the start's sign-off figures recorded in `runs/signoff.csv` |
 
 `build/` can be a link to a folder outside the checkout, so that runs survive a fresh clone.
 
