@@ -107,10 +107,11 @@ Figures name the run that made them; `runs/` holds the records.
    physical stage has added at most 0.26 points of leakage over the Vt stage alone.
 5. CI takes longer than its 20-minute aim. A fresh-clone run of `.ci/run` took 71 minutes on a loaded
    machine; on this machine the reduced block's flow took 34 minutes on 4 cores, 23 of them in
-   detailed routing, the bench 3.5 minutes, the block tests 4.8, the CI pass with its sign-off runs
-   10.8 and the faults 1.5; the last landing's CI took 48 minutes. Running the parts side by side was
-   tried and dropped: under `make -j` the flow's own Makefile stops with "No rule to make target
-   2_1_floorplan.sdc".
+   detailed routing (19 and 4 minutes since its clock tree is built without the double-spacing rule,
+   run 2026-12-21-imgpipe_mini-route), the bench 3.5 minutes, the block tests 4.8, the CI pass with
+   its sign-off runs 10.8 and the faults 1.5; the last landing's CI took 48 minutes. Running the
+   parts side by side was tried and dropped: under `make -j` the flow's own Makefile stops with "No
+   rule to make target 2_1_floorplan.sdc".
 6. The Vt stage at full size took 2,447 s (41 minutes) for 15,748 candidates in batches of 2,000, and
    the pass 50 minutes of the tool's own time, reroutes aside, against the budget's 10 and 30
    (run 2026-12-21-imgpipe-pass). Each back-out round re-times every scenario (about 25 s), and a
@@ -157,4 +158,7 @@ Figures name the run that made them; `runs/` holds the records.
     below zero, and a pass may add setup misses while WNS and TNS improve: the full-size pass took
     func/SS from 4 to 12 misses with WNS -6.28 -> -3.13 ps and TNS -10.93 -> -9.04 ps. The bars do
     not count setup misses.
-
+22. The reduced start's worst slow-corner setup slack is 5.3 ps at func/SS (run
+    2026-12-21-imgpipe_mini-route), below the 5% to 10% of the 440 ps core period (22 to 44 ps) that
+    a start must have. Earlier starts had 2.4 and 3.8 ps. Sign-off's slack check, which asks for no
+    negative slack, passes.
