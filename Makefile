@@ -81,9 +81,9 @@ frozen:
 unit:
 	$(PYTHON) -m pytest -v -m "not block" tests/unit
 unit-block: imgpipe_mini-start
-	$(PYTHON) -m pytest -v -m "block and not route" tests/unit
+	$(PYTHON) -m pytest -v -m "block" tests/unit
 
-# tests with an ECO route, kept out of CI by their time
+# the tests with an ECO route alone
 test-route: imgpipe_mini-start
 	$(PYTHON) -m pytest -v -m route tests/unit
 faults: imgpipe_mini-start

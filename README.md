@@ -36,8 +36,9 @@ It checks the full-size image pipeline's frozen sources and flow settings agains
 (`tests/cases/imgpipe/frozen.sha256`, written by `scripts/freeze.py`), and runs the unit tests, the
 image pipeline's bench on the full and the reduced RTL, the reduced block
 from RTL through the flow, the block tests on its start, sign-off on the start and on the tool's
-Vt-only result, the four bars, and the planted faults. The one test that runs an ECO route
-(`make test-route`, about 20 minutes) is kept out of CI by its time. It needs the tools of this machine (OpenROAD, Yosys,
+Vt-only result, the four bars, and the planted faults. The block tests include one pass with an ECO
+route, a planted failed route and the fallback to the start's wiring (`make test-route` runs it
+alone, about 4 minutes). It needs the tools of this machine (OpenROAD, Yosys,
 Verilator, KLayout, OpenROAD-flow-scripts in `$FLOW_HOME`, the sign-off tool) and installs pytest
 with pip.
 
