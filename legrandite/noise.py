@@ -120,6 +120,8 @@ def noise(config, nets, out_dir, runs=3) -> int:
     out_dir.mkdir(parents=True, exist_ok=True)
     log = out_dir / "noise.log"
     log.write_text("")
+    # Drop an earlier report, so that a stopped run leaves none that a pass could read.
+    (out_dir / "noise.txt").unlink(missing_ok=True)
     nets = read_nets(nets) if isinstance(nets, (str, Path)) else list(nets)
     odb = config.design.odb
     if odb is None:

@@ -66,3 +66,20 @@ def test_guard_is_at_least_the_vt_guard():
     guard, limit = limits([{("func/SS", "u_a/D"): (19.7, 8.0)}] * 3, [999.0, 998.0, 999.5])
     assert guard == pytest.approx(1.0)
     assert limit == pytest.approx(-0.5)
+
+
+def test_a_new_run_drops_the_previous_report_first(tmp_path):
+    from types import SimpleNamespace
+
+    from legrandite import noise
+    from legrandite.errors import InputError
+
+    # Plant a report of an earlier run, then start a run that stops on its empty net list
+    out = tmp_path / "noise"
+    out.mkdir()
+    (out / "noise.txt").write_text(noise.REPORT_TITLE + "\nguard_ps 2.0\n")
+    empty = tmp_path / "nets.txt"
+    empty.write_text("# no nets\n")
+    with pytest.raises(InputError):
+        noise.noise(SimpleNamespace(), empty, out)
+    assert not (out / "noise.txt").exists(), "a stopped run left the earlier report behind"
