@@ -141,23 +141,25 @@ def noise(config, nets, out_dir, runs=3) -> int:
 
     scenarios = [workers.Scenario(mode, corner) for mode in config.modes for corner in config.corners]
     start_spefs = _extract_all(config, odb, out_dir / "start", log)
+
+    # The reroutes are independent of one another, so they run side by side. Each route check takes
+    # about 12.6 GB at 64,000 cells, so the timing workers start only once the routes are done.
+    def reroute(run):
+        folder = out_dir / f"run{run}"
+        result = physical.run_eco(config, odb, [], folder, log, reroute=nets, seed=run, reference=reference)
+        if not result.ok:
+            raise ToolError(f"noise run {run}: the unedited reroute failed its check ({result.reason})")
+        return result, _extract_all(config, result.odb, folder, log)
+
+    with ThreadPoolExecutor(max_workers=runs) as executor:
+        routed = list(executor.map(reroute, range(1, runs + 1)))
+
     pool = workers.Pool(scenarios, config, out_dir / "workers", odb=odb, spefs=start_spefs)
     rows, summaries = [], []
     try:
         start = _time(pool, scenarios, start_spefs)
         physical._say(log, f"start timed in {len(scenarios)} scenarios "
                            f"({sum(len(figures.endpoints) for figures in start.values())} endpoint entries)")
-        # The reroutes are independent of one another, so they run side by side.
-        def reroute(run):
-            folder = out_dir / f"run{run}"
-            result = physical.run_eco(config, odb, [], folder, log, reroute=nets, seed=run, reference=reference)
-            if not result.ok:
-                raise ToolError(f"noise run {run}: the unedited reroute failed its check ({result.reason})")
-            return result, _extract_all(config, result.odb, folder, log)
-
-        with ThreadPoolExecutor(max_workers=runs) as executor:
-            routed = list(executor.map(reroute, range(1, runs + 1)))
-
         for run, (result, spefs) in enumerate(routed, 1):
             now = _time(pool, scenarios, spefs)
             loss = {"setup": 0.0, "hold": 0.0}
