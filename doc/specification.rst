@@ -533,7 +533,9 @@ Commands
    * - ``legrandite replay CONFIG --changes FILE --out DIR [--no-pass] [--nets FILE]``
      - replays a change list, then runs a pass unless ``--no-pass`` is given
    * - ``legrandite noise CONFIG --nets FILE --out DIR``
-     - reroutes the listed nets unedited three times from the start, side by side, varying the router, and reports
+     - reroutes the listed nets unedited three times from the start, side by side, varying the router
+       (its route checks take about 12.6 GB each at 64,000 cells, so the timing workers start only
+       after the routes), and reports
        the largest endpoint slack loss (ps) and the largest growth of signal wirelength (um) against
        the start
 

@@ -104,13 +104,14 @@ Figures name the run that made them; `runs/` holds the records.
    physical stage of the reduced block was dropped after extraction because an endpoint outside the
    reach lost 0.02 ps to a neighbour's reroute (run 2026-12-21-eco-window). On the reduced block the
    physical stage has added at most 0.26 points of leakage over the Vt stage alone.
-5. CI takes longer than its 20-minute aim. A fresh-clone run of `.ci/run` took 71 minutes on a loaded
-   machine; on this machine the reduced block's flow took 34 minutes on 4 cores, 23 of them in
-   detailed routing (19 and 4 minutes since its clock tree is built without the double-spacing rule,
-   run 2026-12-21-imgpipe_mini-route), the bench 3.5 minutes, the block tests 4.8, the CI pass with
-   its sign-off runs 10.8 and the faults 1.5; the last landing's CI took 48 minutes. Running the
-   parts side by side was tried and dropped: under `make -j` the flow's own Makefile stops with "No
-   rule to make target 2_1_floorplan.sdc".
+5. CI takes longer than its 20-minute aim. The last landing's CI took 50 minutes, 34 of them in the
+   reduced block's flow, 23 of those in detailed routing. Built without the clock tree's
+   double-spacing rule, the reduced block's flow took 16.5 minutes on 4 cores and its detailed
+   routing 4 (run 2026-12-21-imgpipe_mini-route), and the ECO route test 4 minutes against 8; the rest
+   (bench 3.5, block tests about 8 with the ECO route test, the CI pass with its sign-off runs about
+   10, faults 1.5) still brings the whole to about 40 minutes on this machine, which was not measured
+   from a fresh clone this session. Running the parts side by side was tried and dropped: under
+   `make -j` the flow's own Makefile stops with "No rule to make target 2_1_floorplan.sdc".
 6. The Vt stage at full size took 2,447 s (41 minutes) for 15,748 candidates in batches of 2,000, and
    the pass 50 minutes of the tool's own time, reroutes aside, against the budget's 10 and 30
    (run 2026-12-21-imgpipe-pass). Each back-out round re-times every scenario (about 25 s), and a
@@ -161,3 +162,22 @@ Figures name the run that made them; `runs/` holds the records.
     2026-12-21-imgpipe_mini-route), below the 5% to 10% of the 440 ps core period (22 to 44 ps) that
     a start must have. Earlier starts had 2.4 and 3.8 ps. Sign-off's slack check, which asks for no
     negative slack, passes.
+23. An edited session keeps the I/O reference registers that sign-off's SDC helper chose when the
+    start's SDC was read, and a fresh load of the edited layout can choose others, which moves every
+    port path of that clock a little (0.0906 ps on ten output ports of the reduced block after 300
+    swaps). `test_true_up.py::test_true_up_gives_the_timing_of_a_fresh_session` fails on it and stays
+    in as an expected failure. The pass therefore takes its verdict and end figures from fresh workers
+    on `result.odb`, and notes the largest difference, but its guards during the stages still use the
+    start's choice.
+24. The noise run's three reroutes run side by side, and their route checks take about 12.6 GB each
+    at full size. With the timing workers and other runs beside them the kernel stopped one check
+    for lack of memory, and the run was lost after 60 minutes. The workers now start after the routes;
+    the next run peaked at 45 of the machine's 47 GB, so a 16 GB swap file was added by hand for its
+    retry checks.
+25. A pass with its reroute on the reduced block made no physical move (`make imgpipe_mini-judge
+    ROUTE=1` with `rerouted_nets = 20`, this session): 649 of its 732 physical candidates touch a net
+    outside the noise run's 20 nets, and all 24 inside reach an endpoint within the guard of its bar
+    (`near_bar`), because the start's worst setup slack is a few picoseconds and the repair leaves many
+    endpoints near it. CI therefore covers the physical stage with the block test that plants a failed
+    route (a physical guard of 1.5 ps and a reach of 0.5 um), and its own pass runs the Vt stage
+    alone.
