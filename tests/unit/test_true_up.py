@@ -307,8 +307,10 @@ def fresh_figures(session, config, prefix, logs, names):
 
 
 # A listed miss: an edited session keeps the I/O reference registers that the sign-off SDC helper chose
-# at load, and a fresh load of the edited layout may choose others (README, known issues).
-@pytest.mark.xfail(strict=True, reason="the SDC helper's I/O reference choice differs after edits")
+# at load, and a fresh load of the edited layout may choose others (README, known issues). Not strict,
+# because whether the choice moves depends on the build of the start: one build missed by 0.0906 ps,
+# the next passed.
+@pytest.mark.xfail(strict=False, reason="the SDC helper's I/O reference choice differs after edits")
 @pytest.mark.block
 def test_true_up_gives_the_timing_of_a_fresh_session(tmp_path):
     started = time.monotonic()

@@ -165,10 +165,11 @@ Figures name the run that made them; `runs/` holds the records.
 23. An edited session keeps the I/O reference registers that sign-off's SDC helper chose when the
     start's SDC was read, and a fresh load of the edited layout can choose others, which moves every
     port path of that clock a little (0.0906 ps on ten output ports of the reduced block after 300
-    swaps). `test_true_up.py::test_true_up_gives_the_timing_of_a_fresh_session` fails on it and stays
-    in as an expected failure. The pass therefore takes its verdict and end figures from fresh workers
-    on `result.odb`, and notes the largest difference, but its guards during the stages still use the
-    start's choice.
+    swaps). `test_true_up.py::test_true_up_gives_the_timing_of_a_fresh_session` fails on it and
+    stays in as an expected failure. It is not strict: on the reduced start rebuilt on a 15-core
+    machine its 300 swaps left 0.0001 ps, and the test passed. The pass therefore takes its
+    verdict and end figures from fresh workers on `result.odb`, and notes the largest difference,
+    but its guards during the stages still use the start's choice.
 24. The noise run's three reroutes run side by side, and their route checks take about 12.6 GB each
     at full size. With the timing workers and other runs beside them the kernel stopped one check
     for lack of memory, and the run was lost after 60 minutes. The workers now start after the routes;
