@@ -72,8 +72,13 @@ START_FILES := 6_final.odb 6_final.v 6_final.def 6_final.sdc
 
 # tests run in CI
 .PHONY: frozen unit unit-block bench ci-block faults
-# Serial on purpose: the flow's own Makefile races under -j (2_1_floorplan.sdc has no rule of its own).
-test: frozen unit bench imgpipe_mini-start unit-block ci-block faults
+# Parts side by side, each a make of its own: the flow's own Makefile races under -j (2_1_floorplan.sdc
+# has no rule of its own), and it merges the GDS again on every call, so only one part runs the flow.
+test:
+	$(MAKE) frozen unit
+	$(PYTHON) scripts/side_by_side.py bench="$(MAKE) bench" flow="$(MAKE) imgpipe_mini-start"
+	$(PYTHON) scripts/side_by_side.py block="$(MAKE) unit-block NOFLOW=1" ci="$(MAKE) ci-block NOFLOW=1" \
+	  faults="$(MAKE) faults NOFLOW=1"
 
 # the full-size image pipeline's sources and flow settings against their manifest
 frozen:
