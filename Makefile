@@ -77,16 +77,17 @@ START_FILES := 6_final.odb 6_final.v 6_final.def 6_final.sdc
 test:
 	$(MAKE) frozen unit
 	$(PYTHON) scripts/side_by_side.py bench="$(MAKE) bench" flow="$(MAKE) imgpipe_mini-start"
-	$(PYTHON) scripts/side_by_side.py block="$(MAKE) unit-block NOFLOW=1" ci="$(MAKE) ci-block NOFLOW=1" \
-	  faults="$(MAKE) faults NOFLOW=1"
+	$(PYTHON) scripts/side_by_side.py block="$(MAKE) unit-block NOFLOW=1 BLOCK_TESTS='block and not route'" \
+	  route="$(MAKE) test-route NOFLOW=1" ci="$(MAKE) ci-block NOFLOW=1" faults="$(MAKE) faults NOFLOW=1"
 
 # the full-size image pipeline's sources and flow settings against their manifest
 frozen:
 	$(PYTHON) scripts/freeze.py $(CASES)/imgpipe/frozen.sha256 --check
 unit:
 	$(PYTHON) -m pytest -v -m "not block" tests/unit
+BLOCK_TESTS ?= block
 unit-block: imgpipe_mini-start
-	$(PYTHON) -m pytest -v -m "block" tests/unit
+	$(PYTHON) -m pytest -v -m "$(BLOCK_TESTS)" tests/unit
 
 # the tests with an ECO route alone
 test-route: imgpipe_mini-start

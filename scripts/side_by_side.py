@@ -7,11 +7,13 @@ import threading
 import time
 
 
-def relay(name: str, stream, lock: threading.Lock) -> None:
-    for line in iter(stream.readline, ""):
+def relay(name: str, process: subprocess.Popen, lock: threading.Lock, ended: dict) -> None:
+    for line in iter(process.stdout.readline, ""):
         with lock:
             sys.stdout.write(f"[{name}] {line}")
             sys.stdout.flush()
+    process.wait()
+    ended[name] = time.monotonic()
 
 
 def main(arguments: list[str]) -> int:
@@ -28,12 +30,13 @@ def main(arguments: list[str]) -> int:
 
     # start every command, then relay their output as it comes
     lock = threading.Lock()
+    ended = {}
     running = []
     for name, command in jobs:
         print(f"side_by_side: starting {name}: {command}", flush=True)
         process = subprocess.Popen(command, shell=True, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                    text=True, errors="replace")
-        thread = threading.Thread(target=relay, args=(name, process.stdout, lock), daemon=True)
+        thread = threading.Thread(target=relay, args=(name, process, lock, ended), daemon=True)
         thread.start()
         running.append((name, process, thread, time.monotonic()))
 
@@ -43,7 +46,7 @@ def main(arguments: list[str]) -> int:
         status = process.wait()
         thread.join()
         with lock:
-            print(f"side_by_side: {name} ended with status {status} after {time.monotonic() - started:.0f} s",
+            print(f"side_by_side: {name} ended with status {status} after {ended[name] - started:.0f} s",
                   flush=True)
         if status != 0:
             failed.append(name)

@@ -38,7 +38,8 @@ image pipeline's bench on the full and the reduced RTL, the reduced block
 from RTL through the flow, the block tests on its start, sign-off on the start and on the tool's
 Vt-only result, the four bars, and the planted faults. The block tests include one pass with an ECO
 route, a planted failed route and the fallback to the start's wiring (`make test-route` runs it
-alone, about 4 minutes). It needs the tools of this machine (OpenROAD, Yosys,
+alone, about 4 minutes). The bench runs beside the reduced block's flow, and the block tests, the CI
+pass and the faults run side by side once the start is built (`scripts/side_by_side.py`). It needs the tools of this machine (OpenROAD, Yosys,
 Verilator, KLayout, OpenROAD-flow-scripts in `$FLOW_HOME`, the sign-off tool) and installs pytest
 with pip.
 
