@@ -106,11 +106,21 @@ bench:
 	bin/legrandite noise $(CASES)/imgpipe/pass/$*.toml --nets $(BUILD)/$*/check/physical_nets.txt \
 	  --out $(abspath $(BUILD)/$*/noise)
 
-# one pass of the tool on the start, with its reroute; ROUTE=0 gives the Vt stage alone
+# one pass of the tool on the start, with its reroute; ROUTE=0 gives the Vt stage alone. GUARD_PS gives a
+# physical guard in place of the noise run's, so that the pass need not wait for it; the noise run must
+# then measure no more than GUARD_PS, and the judge still reads its report for the wirelength bar.
 ROUTE ?= 1
-RECOVER_ARGS ?= $(if $(filter 1,$(ROUTE)),--noise $(BUILD)/$*/noise/noise.txt --nets $(BUILD)/$*/check/physical_nets.txt,--no-route)
-%-recover: %-start $(if $(filter 1,$(ROUTE)),%-noise)
+GUARD_PS ?=
+NOISE_ARGS = $(if $(GUARD_PS),--guard $(GUARD_PS),--noise $(BUILD)/$*/noise/noise.txt)
+RECOVER_ARGS ?= $(if $(filter 1,$(ROUTE)),$(NOISE_ARGS) --nets $(BUILD)/$*/check/physical_nets.txt,--no-route)
+%-recover: %-start $(if $(filter 1,$(ROUTE)),$(if $(GUARD_PS),%-check,%-noise))
 	bin/legrandite recover $(CASES)/imgpipe/pass/$*.toml --out $(abspath $(BUILD)/$*/result) $(RECOVER_ARGS)
+
+# the pass's own rerouted nets rerouted unedited from the start, three times; this run sets the
+# wirelength limit, and its slack loss must not exceed the guard that the pass used
+%-noise-pass:
+	bin/legrandite noise $(CASES)/imgpipe/pass/$*.toml --nets $(BUILD)/$*/result/rerouted_nets.txt \
+	  --out $(abspath $(BUILD)/$*/noise-pass)
 
 # the result's GDS, streamed from its DEF as the flow does
 %-result-gds: %-recover
@@ -125,10 +135,11 @@ SIGNOFF_ONLY ?=
 	  --out $(BUILD)/signoff/$*-result
 
 # the four bars
+NOISE_REPORT ?= $(BUILD)/$*/noise/noise.txt
 %-judge:
 	$(PYTHON) -m legrandite.judge $(BUILD)/signoff/$*-start $(BUILD)/signoff/$*-result \
 	  --config $(CASES)/imgpipe/pass/$*.toml --changes $(BUILD)/$*/result/changes.tcl \
-	  $(if $(filter 1,$(ROUTE)),--noise $(BUILD)/$*/noise/noise.txt)
+	  $(if $(filter 1,$(ROUTE)),--noise $(NOISE_REPORT))
 
 # the reduced block end to end: flow, a Vt-only pass, sign-off of start and result, the bars;
 # the physical stage stays out until its ECO route is faster

@@ -107,6 +107,7 @@ environment variables (``$FLOW_HOME``) are expanded. An unknown key is an error.
    batch_cells = 2000                  # cells in one Vt batch
    physical = true                     # false: the Vt stage alone
    workers = 0                         # 0: one per mode and corner
+   noise_parallel = 3                  # unedited reroutes of 'legrandite noise' run side by side
 
 You must give at least one slow and one fast corner and exactly one typical corner, because leakage is
 judged at the typical corner. A macro with a single typical Liberty file (fakeram7_256x32) is named in
@@ -525,17 +526,18 @@ Commands
      - validates the inputs and prints the start figures of each scenario. With ``--out`` it also
        writes ``summary.txt`` and ``physical_nets.txt``, the nets that the best-scored physical
        candidates would touch, up to ``rerouted_nets`` of them
-   * - ``legrandite recover CONFIG --out DIR [--no-route] [--noise REPORT] [--nets FILE]``
+   * - ``legrandite recover CONFIG --out DIR [--no-route] [--noise REPORT] [--nets FILE] [--guard PS]``
      - runs one pass. ``--no-route`` gives the Vt-only result on the start's wiring. ``--noise`` names
        the noise report whose guard and wirelength limit the physical stage takes, in place of
        ``options.noise_report``, and ``--nets`` the net list of that noise run, in place of
-       ``options.net_set``
+       ``options.net_set``. ``--guard`` gives the physical guard in ps, in place of ``options.noise_ps``
+       and of the report's figure
    * - ``legrandite replay CONFIG --changes FILE --out DIR [--no-pass] [--nets FILE]``
      - replays a change list, then runs a pass unless ``--no-pass`` is given
    * - ``legrandite noise CONFIG --nets FILE --out DIR``
-     - reroutes the listed nets unedited three times from the start, side by side, varying the router
-       (its route checks take about 12.6 GB each at 64,000 cells, so the timing workers start only
-       after the routes), and reports
+     - reroutes the listed nets unedited three times from the start, up to ``noise_parallel`` of them
+       side by side, varying the router (its route checks take about 12.6 GB each at 64,000 cells, so
+       the timing workers start only after the routes), and reports
        the largest endpoint slack loss (ps) and the largest growth of signal wirelength (um) against
        the start
 
@@ -572,7 +574,8 @@ take a block through these steps, each in a fresh process:
 2. Run ``legrandite check CONFIG --out DIR`` for ``physical_nets.txt``.
 3. Run ``legrandite noise`` on those nets, and name its report as ``noise_report`` and the net list as
    ``net_set`` (or give both on the command line).
-4. Run ``legrandite recover``.
+4. Run ``legrandite recover``. Where step 3 would not finish in time, you can give the pass a guard
+   with ``--guard`` and skip step 3. Step 5 then decides whether that guard was large enough.
 5. Run ``legrandite noise`` on the pass's ``rerouted_nets.txt``. This run sets the wirelength limit of
    the layout bar. If its slack loss is larger than the guard that the pass used, repeat steps 4 and 5
    with this report.

@@ -1,6 +1,7 @@
 # Commands
 
 import argparse
+import math
 import shutil
 import sys
 import tempfile
@@ -10,8 +11,14 @@ from legrandite import config as configuration
 from legrandite.errors import InputError, ToolError
 
 
+class _Parser(argparse.ArgumentParser):
+    # Report a bad command line in one line, as every other bad input is reported.
+    def error(self, message):
+        self.exit(2, f"legrandite: {self.prog}: {message}\n")
+
+
 def parser() -> argparse.ArgumentParser:
-    top = argparse.ArgumentParser(prog="legrandite", description="Leakage recovery on routed, extracted blocks.")
+    top = _Parser(prog="legrandite", description="Leakage recovery on routed, extracted blocks.")
     commands = top.add_subparsers(dest="command", required=True)
 
     check = commands.add_parser("check", help="validate the inputs and print the start figures")
@@ -27,6 +34,8 @@ def parser() -> argparse.ArgumentParser:
                                                     "in place of options.noise_report")
     recover.add_argument("--nets", type=Path, help="the noise run's net list; physical moves touch no other net "
                                                    "(in place of options.net_set)")
+    recover.add_argument("--guard", type=float, metavar="PS", help="physical guard in ps, in place of "
+                                                                  "options.noise_ps and the noise report's figure")
 
     replay = commands.add_parser("replay", help="replay a change list, then run a pass")
     replay.add_argument("config", type=Path)
@@ -97,6 +106,15 @@ def load_config(arguments):
     return config
 
 
+def _guard(config, arguments):
+    guard = getattr(arguments, "guard", None)
+    if guard is None:
+        return
+    if not (guard > 0 and math.isfinite(guard)):
+        raise InputError(f"--guard {guard}: the physical guard must be a positive number of ps")
+    config.options.noise_ps = guard
+
+
 def _net_set(config, arguments):
     nets = getattr(arguments, "nets", None)
     if arguments.command in ("recover", "replay") and nets is not None:
@@ -105,6 +123,7 @@ def _net_set(config, arguments):
 
 def run(arguments) -> int:
     config = load_config(arguments)
+    _guard(config, arguments)
     extra = [arguments.changes] if getattr(arguments, "changes", None) else []
     extra += [arguments.nets] if getattr(arguments, "nets", None) else []
     extra += [arguments.noise] if getattr(arguments, "noise", None) else []
@@ -131,6 +150,7 @@ def run(arguments) -> int:
         command = f"recover {arguments.config}" + (" --no-route" if arguments.no_route else "")
         command += f" --noise {arguments.noise}" if arguments.noise else ""
         command += f" --nets {arguments.nets}" if arguments.nets else ""
+        command += f" --guard {arguments.guard}" if arguments.guard is not None else ""
         return recover.run(config, out, route=not arguments.no_route, command=command)
     return recover.run(config, out, route=True, command=f"replay {arguments.config} --changes {arguments.changes}",
                        replay_file=arguments.changes, replay_only=arguments.no_pass)

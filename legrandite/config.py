@@ -65,6 +65,7 @@ class Options:
     batch_cells: int = 2000
     physical: bool = True
     workers: int = 0
+    noise_parallel: int = 3
 
 
 @dataclass
@@ -310,14 +311,14 @@ def _options(reader: _Reader, data) -> Options:
     options = Options()
     kinds = {"guard_vt_ps": float, "macro_margin_ps": float, "noise_ps": float, "noise_report": str,
              "noise_radius_um": float, "batch_nets": int, "rerouted_nets": int, "net_set": str, "batch_cells": int,
-             "physical": bool, "workers": int}
+             "physical": bool, "workers": int, "noise_parallel": int}
     reader.table(data, "options", set(kinds))
     for key, value in data.items():
         value = reader.typed(value, kinds[key], f"options.{key}")
         if kinds[key] in (int, float) and value < 0:
             reader.fail(f"options.{key} must not be negative")
         setattr(options, key, value)
-    for key in ("batch_nets", "rerouted_nets", "batch_cells"):
+    for key in ("batch_nets", "rerouted_nets", "batch_cells", "noise_parallel"):
         if getattr(options, key) < 1:
             reader.fail(f"options.{key} must be at least 1")
     options.noise_report = reader.file(options.noise_report, "options.noise_report") if options.noise_report else None

@@ -142,8 +142,9 @@ def noise(config, nets, out_dir, runs=3) -> int:
     scenarios = [workers.Scenario(mode, corner) for mode in config.modes for corner in config.corners]
     start_spefs = _extract_all(config, odb, out_dir / "start", log)
 
-    # The reroutes are independent of one another, so they run side by side. Each route check takes
-    # about 12.6 GB at 64,000 cells, so the timing workers start only once the routes are done.
+    # The reroutes are independent of one another, so up to options.noise_parallel run side by side.
+    # Each route check takes about 12.6 GB at 64,000 cells, so the timing workers start only once the
+    # routes are done.
     def reroute(run):
         folder = out_dir / f"run{run}"
         result = physical.run_eco(config, odb, [], folder, log, reroute=nets, seed=run, reference=reference)
@@ -151,7 +152,7 @@ def noise(config, nets, out_dir, runs=3) -> int:
             raise ToolError(f"noise run {run}: the unedited reroute failed its check ({result.reason})")
         return result, _extract_all(config, result.odb, folder, log)
 
-    with ThreadPoolExecutor(max_workers=runs) as executor:
+    with ThreadPoolExecutor(max_workers=min(runs, config.options.noise_parallel)) as executor:
         routed = list(executor.map(reroute, range(1, runs + 1)))
 
     pool = workers.Pool(scenarios, config, out_dir / "workers", odb=odb, spefs=start_spefs)

@@ -122,6 +122,31 @@ def test_wrong_type(tmp_path, good):
     expect_input_error(path, path.name)
 
 
+# Parallel noise reroutes
+
+
+def test_noise_parallel_defaults_to_three(tmp_path, good):
+    assert load(write_config(tmp_path / "good.toml", good)).options.noise_parallel == 3
+
+
+@pytest.mark.parametrize("value", [1, 2, 5])
+def test_noise_parallel_takes_a_count(tmp_path, good, value):
+    data = copy.deepcopy(good)
+    data["options"] = {"noise_parallel": value}
+    loaded = load(write_config(tmp_path / "parallel.toml", data)).options.noise_parallel
+    assert loaded == value and type(loaded) is int
+
+
+@pytest.mark.parametrize("value", [0, -1, 2.5, 3.0, "3", True], ids=["zero", "negative", "fraction", "float",
+                                                                     "string", "bool"])
+def test_noise_parallel_bad_value(tmp_path, good, value):
+    data = copy.deepcopy(good)
+    data["options"] = {"noise_parallel": value}
+    path = write_config(tmp_path / "parallel.toml", data)
+    text = expect_input_error(path, path.name)
+    assert "noise_parallel" in text, f"the key is not named in {text!r}"
+
+
 # Through the command line
 
 
@@ -130,10 +155,13 @@ def bad_cases(tmp_path, good):
     unknown["options"] = {"guard_ps": 1.0}
     missing = copy.deepcopy(good)
     missing["corner"][0]["spef"] = tmp_path / "absent_SS.spef"
-    return {"unknown_key": (unknown, None), "missing_file": (missing, "absent_SS.spef")}
+    no_parallel = copy.deepcopy(good)
+    no_parallel["options"] = {"noise_parallel": 0}
+    return {"unknown_key": (unknown, None), "missing_file": (missing, "absent_SS.spef"),
+            "noise_parallel_zero": (no_parallel, None)}
 
 
-@pytest.mark.parametrize("case", ["unknown_key", "missing_file"])
+@pytest.mark.parametrize("case", ["unknown_key", "missing_file", "noise_parallel_zero"])
 @pytest.mark.parametrize("command", ["check", "recover", "replay", "noise"])
 def test_command_line_exits_2_and_leaves_inputs(tmp_path, good, case, command):
     data, named = bad_cases(tmp_path, good)[case]
