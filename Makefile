@@ -151,9 +151,11 @@ ci-block:
 	$(MAKE) imgpipe_mini-judge ROUTE=0
 
 # a block's whole chain, one step after another: the start and its recorded sign-off run, the
-# correlation, one pass with its noise run and reroute, the result's sign-off run and the bars
+# correlation, one pass with its noise run and reroute, the noise run on the pass's own nets, the
+# result's sign-off run and the bars
 %-chain:
 	$(MAKE) $*-signoff-start RECORD=1
 	$(MAKE) $*-correlate
 	$(MAKE) $*-signoff-result ROUTE=1
-	$(MAKE) $*-judge ROUTE=1
+	$(MAKE) $*-noise-pass
+	$(MAKE) $*-judge ROUTE=1 NOISE_REPORT=$(BUILD)/$*/noise-pass/noise.txt

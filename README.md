@@ -57,9 +57,10 @@ file and removes the flow's results from the first stage that a changed file fee
 | `make imgpipe-correlate` | the tool's start figures against the start's sign-off run, within 1 ps |
 | `make imgpipe-check` | the tool's own reading of the start, and the nets that its best physical candidates touch |
 | `make imgpipe-noise` | three unedited reroutes of those nets: the physical guard and the wirelength limit |
-| `make imgpipe-recover` | one pass of the tool on those nets (`ROUTE=0`: the Vt stage alone) |
+| `make imgpipe-recover` | one pass of the tool on those nets (`ROUTE=0`: the Vt stage alone; `GUARD_PS=5` gives the physical guard in place of the noise run's) |
+| `make imgpipe-noise-pass` | three unedited reroutes of the nets that the pass rerouted: the wirelength limit, and a check of the guard that the pass used |
 | `make imgpipe-signoff-result` | streams the result's GDS and judges it with sign-off |
-| `make imgpipe-judge` | the four bars, from both sign-off runs |
+| `make imgpipe-judge` | the four bars, from both sign-off runs (`NOISE_REPORT` names the noise run that sets the wirelength limit) |
 | `make imgpipe-chain` | all of the above, one after another, with the start's sign-off figures recorded in `runs/signoff.csv` |
 
 `build/` can be a link to a folder outside the checkout, so that runs survive a fresh clone.
