@@ -64,9 +64,9 @@ Work that later changes the architecture is reviewed in the same way.
        extraction, and a change list and database as each stage ends.
      - ``test_physical.py``: a blocked pin fails the route, and the retry, the fallback and the record
        are checked.
-     - covered by ``test_recover.py::test_failed_route_falls_back`` on the reduced block (kept out of CI);
-       ``test_physical.py`` not written. At full size every first route left markers and every retry
-       was clean (run 2026-12-21-imgpipe-pass)
+     - covered by ``test_recover.py::test_failed_route_falls_back`` on the reduced block, which CI runs
+       as ``make test-route``; ``test_physical.py`` not written. At full size every first route left
+       markers and every retry was clean (run 2026-12-21-imgpipe-pass)
    * - R5
      - The ECO route rewires dont_touch nets and clock trunks, because the router moves neighbours
        whatever their wire type or dont_touch, and the pass never compared them.
@@ -146,7 +146,7 @@ Work that later changes the architecture is reviewed in the same way.
        columns along the core's edges, pins facing the logic. The CI block's utilisation is what its
        SRAMs allow.
      - Start runs of each block: utilisation and a floorplan picture.
-     - both starts recorded with their pictures; full size at 64.9% (run 2026-12-21-imgpipe-start)
+     - both starts recorded with their pictures; full size at 63.5% (run 2026-12-21-imgpipe-start-975)
    * - R14
      - Reroute noise measured on one sample of unedited nets does not match the nets that the pass
        reroutes, and a single draw gives no spread.

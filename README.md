@@ -179,7 +179,7 @@ Figures name the run that made them; `runs/` holds the records.
     the next run peaked at 45 of the machine's 47 GB, so a 16 GB swap file was added by hand for its
     retry checks.
 25. A pass with its reroute on the reduced block made no physical move (`make imgpipe_mini-judge
-    ROUTE=1` with `rerouted_nets = 20`, this session): 649 of its 732 physical candidates touch a net
+    ROUTE=1` with `rerouted_nets = 20`, run on 2026-12-21 with no record of its own in `runs/`): 649 of its 732 physical candidates touch a net
     outside the noise run's 20 nets, and all 24 inside reach an endpoint within the guard of its bar
     (`near_bar`), because the start's worst setup slack is a few picoseconds and the repair leaves many
     endpoints near it. CI therefore covers the physical stage with the block test that plants a failed
