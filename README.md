@@ -106,15 +106,13 @@ Figures name the run that made them; `runs/` holds the records.
    physical stage of the reduced block was dropped after extraction because an endpoint outside the
    reach lost 0.02 ps to a neighbour's reroute (run 2026-12-21-eco-window). On the reduced block the
    physical stage has added at most 0.26 points of leakage over the Vt stage alone.
-5. CI takes longer than its 20-minute aim. A fresh clone's `.ci/run` with an empty HOME took 29
-   minutes on a 15-core machine, with the full-size flow running beside it: the reduced block's flow
-   took 16.8 minutes with the bench (4.6) beside it, and then the block tests, the CI pass with its
-   sign-off runs and the faults took 12 minutes side by side, the block tests being the longest. The
-   ECO route test has since run beside the other block tests as a part of its own, which was
-   measured only with the full-size detailed routing on all 15 cores beside it (14 minutes for the
-   second half). Before the parts ran side by side the last landing's CI took 50 minutes. `make -j`
-   is not used: under it the flow's own Makefile stops with "No rule to make target
-   2_1_floorplan.sdc".
+5. CI's time depends on what else the machine runs. A fresh clone's `.ci/run` with an empty HOME at
+   commit 628c709 took 15.4 minutes (926 s) on a 15-core machine, with the full-size flow's placement and
+   clock tree running beside it: the reduced block's flow took 9.2 minutes with the bench (2.0) beside
+   it, and then the block tests, the ECO route test, the CI pass with its sign-off runs and the faults
+   took 6.1 minutes side by side. An earlier fresh clone took 29 minutes beside the full-size detailed
+   routing, over the 20-minute aim. `make -j` is not used: under it the flow's own Makefile stops with
+   "No rule to make target 2_1_floorplan.sdc".
 6. The Vt stage at full size took 2,447 s (41 minutes) for 15,748 candidates in batches of 2,000, and
    the pass 50 minutes of the tool's own time, reroutes aside, against the budget's 10 and 30
    (run 2026-12-21-imgpipe-pass). Each back-out round re-times every scenario (about 25 s), and a
