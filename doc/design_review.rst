@@ -30,7 +30,8 @@ Work that later changes the architecture is reviewed in the same way.
        the platform's ``DONT_USE_CELLS``).
      - ``test_library.py`` on the kit's LEFs: the two pairs never share a group. Image pipeline pass
        with sign-off routing and lvs clean.
-     - unit test passes; reduced block's Vt-only result passes drc and lvs (run 2026-12-20-imgpipe_mini)
+     - unit test passes; reduced block's Vt-only result passes drc and lvs (run 2026-12-20-imgpipe_mini);
+       the full-size result with 4,655 swaps passes routing, drc and lvs (run 2026-12-21-imgpipe-pass-975)
    * - R2
      - The Vt-only fallback kept swaps chosen on post-physical timing. An endpoint gains 15 ps from a
        removed buffer, swaps spend 22 ps of it, the physical stage is dropped, and the endpoint ends
@@ -74,8 +75,8 @@ Work that later changes the architecture is reviewed in the same way.
      - Changed nets are routed in a scratch session from the DEF with every other net held as special
        wiring, then spliced in. A held net whose wiring differs from the start is a failed route.
      - Image pipeline pass: the held-net comparison and the frozen figure ``nets_rerouted``.
-     - held nets unchanged on both sizes; full size: 64,312 held nets, 905 of them clock or dont_touch,
-       and sign-off's frozen check passes (run 2026-12-21-imgpipe-pass)
+     - held nets unchanged on both sizes; full size: 61,139 held nets, 918 of them clock or dont_touch,
+       and sign-off's frozen check passes with 11 nets rerouted (run 2026-12-21-imgpipe-pass-975)
    * - R6
      - A macro whose only Liberty was named in the typical corner passed validation. The slow and
        fast workers timed the SRAMs as black boxes, hold buffers at their inputs were removed on
@@ -119,15 +120,15 @@ Work that later changes the architecture is reviewed in the same way.
      - Workers stay up and re-read the SPEF, and only one set is alive at a time. The budget holds two
        verify rounds and the Vt stage.
      - Image pipeline pass, with the time of each step and the peak memory.
-     - recorded on both sizes; full size: 50 min of the tool's own time against 30, 3.4 GB for the
-       tool and 8.1 GB for six workers (run 2026-12-21-imgpipe-pass)
+     - recorded on both sizes; full size: 17.1 min of the tool's own time against 30, 3.3 GB for the
+       tool and 8.0 GB for six workers, 15.0 GB for a route check (run 2026-12-21-imgpipe-pass-975)
    * - R11
      - The result had no GDS, and sign-off's drc and lvs could not pass.
      - moderate
      - A make stage streams the result's GDS from its DEF with KLayout, in the DEF's folder.
      - Image pipeline sign-off on the result: drc and lvs.
      - drc and lvs pass on the reduced block's Vt-only result and on the full-size result with its
-       physical moves (run 2026-12-21-imgpipe-pass)
+       physical moves (run 2026-12-21-imgpipe-pass-975)
    * - R12
      - Removing hold buffers buys under 1% of leakage (2,500 BUFx2_R at 136 pW is 0.34 uW, against
        over 36 uW of SLVT leakage), and spends reroutes at the macro pins, which have the least room.
@@ -136,8 +137,8 @@ Work that later changes the architecture is reviewed in the same way.
        buffers before macro pins go only with hold room at every corner. The report gives the
        leakage saved by each kind of move.
      - Image pipeline pass: the leakage saved by each kind of move.
-     - recorded on both sizes; full size: Vt swaps 137,014.6 nW, buffer removals 1,062.0 nW, downsizes
-       none (run 2026-12-21-imgpipe-pass)
+     - recorded on both sizes; full size: Vt swaps 58,621.7 nW, buffer removals 326.8 nW, downsizes
+       none (run 2026-12-21-imgpipe-pass-975)
    * - R13
      - At 65% the platform's 10 um halo around 12 SRAMs takes 21,100 um2, more than the whole core,
        and the CI block's 40 um core is shorter than one SRAM.
@@ -154,8 +155,8 @@ Work that later changes the architecture is reviewed in the same way.
      - ``legrandite noise`` reroutes the pass's own nets unedited three times, and the wirelength bar
        is judged against it.
      - Image pipeline pass: the noise run beside the pass's wirelength change.
-     - full size: three reroutes of the pass's 50 nets, guard 3.184 ps and limit +5.916 um, beside a
-       pass that used a provisional 2.0 ps guard (run 2026-12-21-imgpipe-pass)
+     - full size: three reroutes of the pass's own 12 rerouted nets, guard 4.581 ps (the pass used 5.0)
+       and limit +0.408 um, against the pass's growth of -20.4 um (run 2026-12-21-imgpipe-pass-975)
    * - R15
      - A flip-flop with a smaller master in its ladder is downsized. Its CLK pin changes shape, the
        clock net is rerouted, the route check reports a changed clock net and the whole physical stage

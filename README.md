@@ -75,10 +75,10 @@ Figures name the run that made them; `runs/` holds the records.
 | image pipeline RTL and bench | written; every bench run passes on both sizes |
 | reduced image pipeline start | routed and judged: all 26 sign-off checks that apply pass (`signoff run signoff/imgpipe_mini.toml --record` of 2026-12-21, figures in `runs/signoff.csv`) |
 | full-size image pipeline start | routed and judged at core 975, pixel 1015 and bus 750 ps: worst slow-corner setup slack 62.9 ps (6.5%, inside the window), 25 checks pass, clocks fails at `out_sof`; frozen (run 2026-12-21-imgpipe-start-975) |
-| tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0005 ps on both (full size: one capacitance count differs, see known issues) |
-| tool: physical stage | cropped ECO route with special wiring first, retry with FIXED neighbours (run 2026-12-21-eco-window); full size: 13 buffer removals routed clean, 64,312 held nets unchanged, and the stage stood after extraction (run 2026-12-21-imgpipe-pass) |
+| tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0005 ps on both, and every violation count equal (run 2026-12-21-imgpipe-pass-975) |
+| tool: physical stage | cropped ECO route with special wiring first, retry with FIXED neighbours (run 2026-12-21-eco-window); full size: 4 buffer removals routed clean, 61,139 held nets unchanged, and the stage stood after extraction (run 2026-12-21-imgpipe-pass-975) |
 | reduced block, Vt-only pass judged by sign-off | all four bars pass: typical leakage 12,317.1 -> 5,712.9 nW, -53.6% (run 2026-12-20-imgpipe_mini) |
-| full-size pass judged by sign-off | all four bars pass on the 890 ps start: typical leakage 152,565.2 -> 53,868.5 nW, -64.7%; the result fails sign-off's grid check (open filler supplies, fixed since) as well as the start's slack, electrical and clocks (run 2026-12-21-imgpipe-pass) |
+| full-size pass judged by sign-off | all four bars pass on the frozen 975 ps start: typical leakage 105,548.2 -> 64,014.0 nW, -39.4%, WNS and TNS no worse anywhere, no new violation, wirelength -20.4 um against a noise limit of +0.4 um, equiv and frozen pass; the result fails only the start's clocks check (run 2026-12-21-imgpipe-pass-975, tool at commit 628c709). The earlier pass on the 890 ps start is superseded (run 2026-12-21-imgpipe-pass) |
 | planted faults | 8 live rows caught, 2 marked gone (tests/faults/faults.tsv) |
 
 ## Known issues
@@ -94,10 +94,11 @@ Figures name the run that made them; `runs/` holds the records.
    block. The bus clock's worst setup slack is 86.0 ps, 11.5% of its 750 ps period, above the 10% that
    the core clock's 62.9 ps (6.5%) keeps to (run 2026-12-21-imgpipe-start-975). Four earlier runs
    missed the window (760, 820, 890 and 900 ps, run 2026-12-21-imgpipe-start).
-3. At full size an ECO route with its check and retry takes 10 to 25 minutes: 13 changed nets took
-   629 s of routing and 430 s of route checks (run 2026-12-21-imgpipe-pass), each check running the
-   router's checker over the whole die, and 200 nets took 15 minutes for the first route alone,
-   because the changed nets' windows still cover 40% to 63% of the die. The
+3. At full size an ECO route with its check and retry takes 7 to 25 minutes: 4 removed buffers took
+   170 s of routing and 211 s of route checks in one window of 6% of the die (run
+   2026-12-21-imgpipe-pass-975), 13 took 629 s and 430 s (run 2026-12-21-imgpipe-pass), each check
+   running the router's checker over the whole die, and 200 nets took 15 minutes for the first route
+   alone, because the changed nets' windows still cover 40% to 63% of the die. The
    full-size pass is therefore held to 50 rerouted nets (`rerouted_nets` in its configuration). CI
    runs the Vt stage alone on the reduced block; the physical stage runs there only in
    `make test-route`.
@@ -113,11 +114,12 @@ Figures name the run that made them; `runs/` holds the records.
    took 6.1 minutes side by side. An earlier fresh clone took 29 minutes beside the full-size detailed
    routing, over the 20-minute aim. `make -j` is not used: under it the flow's own Makefile stops with
    "No rule to make target 2_1_floorplan.sdc".
-6. The Vt stage at full size took 2,447 s (41 minutes) for 15,748 candidates in batches of 2,000, and
-   the pass 50 minutes of the tool's own time, reroutes aside, against the budget's 10 and 30
-   (run 2026-12-21-imgpipe-pass). Each back-out round re-times every scenario (about 25 s), and a
-   batch of 2,000 swaps takes 17 to 20 s per scenario to apply, because each swap remakes the instance
-   to keep incremental timing exact (swapMaster left endpoints up to 0.42 ps off a fresh session).
+6. The Vt stage on the 975 ps start took 618 s (10.3 minutes) against the budget's 10, and the pass
+   17.1 minutes of the tool's own time, reroutes aside, within the budget's 30 (run
+   2026-12-21-imgpipe-pass-975). On the 890 ps start, whose worst slack was negative, it took 41
+   minutes (run 2026-12-21-imgpipe-pass). Each back-out round re-times every scenario, and a true-up
+   remakes every cell swapped in place, because swapMaster left endpoints up to 0.42 ps off a fresh
+   session.
 7. Some Vt groups hold two drive strengths, because the kit's LEF for them is identical apart from the
    name (CKINVDCx5p33 and x8, the ICGx*DC cells, INVxp33 and INVxp67). A swap inside such a group is
    legal, but replay's rule of "the target's flavour at the present size" cannot tell sizes apart
@@ -139,22 +141,23 @@ Figures name the run that made them; `runs/` holds the records.
     result with 13 buffer removals (run 2026-12-21-imgpipe-pass).
 14. `config.py` insists that every configured file exists; `cli.py` works around it for `--noise` and
     `--nets` by replacing the reader's file check for those keys.
-15. On the full-size start the tool counts no capacitance miss at TT where sign-off counts one
-    (`bus_reset_bus/_3_/Y`, 46.48 fF against 46.08). A plain OpenSTA session on the same files reports
-    no miss either, with the same 46.48 fF, so the difference lies in how sign-off's session judges
-    the limit, which was not found. Every slack, TNS and other count agrees within 0.0005 ps.
+15. On the superseded 890 ps start the tool counted no capacitance miss at TT where sign-off counted
+    one (`bus_reset_bus/_3_/Y`, 46.48 fF against 46.08). A plain OpenSTA session on the same files
+    reported no miss either, so the difference lies in how sign-off's session judges the limit, which
+    was not found. The 975 ps start has no capacitance miss, and every count agrees there.
 16. Sign-off's drc check runs the deck on 45 of the full-size die's 224 windows.
 17. A command on a database that the timer cannot load (an empty one, say) stops with status 1 and the
     timer's message (`ORD-0054`), not with status 2 and the file's name.
 18. The flow merges the GDS again on every call, with a new date inside, so the start's make target
     copies the GDS only with a changed database.
-19. The full-size pass ran with a provisional physical guard of 2.0 ps given as `noise_ps`, beside its
-    noise run, because the two would not have fit one after the other in the session. The noise run then measured
-    a guard of 3.184 ps, so by the specification's procedure the pass has to be run again with that
-    report, which has not been done.
-20. The first full-size result failed sign-off's grid check: the 26 fillers that the ECO put in freed
-    sites had their supply pins open. The tool now ties them, which was checked on that result's
-    database but not with a new pass.
+19. The pass on the 975 ps start took its physical guard, 5.0 ps, from the command line (`--guard`)
+    instead of from a noise run on `legrandite check`'s 50 nets, which was not run for it. The noise
+    run on the pass's own 12 rerouted nets then measured 4.581 ps, under the guard used, so the pass
+    stands by the specification's procedure (run 2026-12-21-imgpipe-pass-975). The pass on the 890 ps
+    start used 2.0 ps against a measured 3.184 ps and was not run again.
+20. The 890 ps result failed sign-off's grid check, because the 26 fillers that the ECO put in freed
+    sites had their supply pins open. The tool now ties them, and grid passes on the 975 ps result
+    (run 2026-12-21-imgpipe-pass-975).
 21. When the start's worst setup slack is negative, the floor of every endpoint at or above it is
     below zero, and a pass may add setup misses while WNS and TNS improve: the full-size pass took
     func/SS from 4 to 12 misses with WNS -6.28 -> -3.13 ps and TNS -10.93 -> -9.04 ps. The bars do
@@ -171,11 +174,11 @@ Figures name the run that made them; `runs/` holds the records.
     machine its 300 swaps left 0.0001 ps, and the test passed. The pass therefore takes its
     verdict and end figures from fresh workers on `result.odb`, and notes the largest difference,
     but its guards during the stages still use the start's choice.
-24. The noise run's three reroutes run side by side, and their route checks take about 12.6 GB each
-    at full size. With the timing workers and other runs beside them the kernel stopped one check
-    for lack of memory, and the run was lost after 60 minutes. The workers now start after the routes;
-    the next run peaked at 45 of the machine's 47 GB, so a 16 GB swap file was added by hand for its
-    retry checks.
+24. A route check takes up to 15 GB at full size (run 2026-12-21-imgpipe-pass-975). Three noise
+    reroutes side by side on the 50 nets of `legrandite check` ran six router sessions of 7 to 8.7 GB
+    and filled the machine's 47 GB and 17 GB of swap, and that run was lost to a machine stop, so the
+    image pipeline's configuration sets `noise_parallel = 2`. Swap files of 16 and 24 GB were added
+    by hand on that machine. The timing workers start only after the reroutes.
 25. A pass with its reroute on the reduced block made no physical move (`make imgpipe_mini-judge
     ROUTE=1` with `rerouted_nets = 20`, run on 2026-12-21 with no record of its own in `runs/`): 649 of its 732 physical candidates touch a net
     outside the noise run's 20 nets, and all 24 inside reach an endpoint within the guard of its bar
@@ -183,3 +186,9 @@ Figures name the run that made them; `runs/` holds the records.
     endpoints near it. CI therefore covers the physical stage with the block test that plants a failed
     route (a physical guard of 1.5 ps and a reach of 0.5 um), and its own pass runs the Vt stage
     alone.
+26. The Vt stage backs out too much. When a failing endpoint's worst path holds no swapped cell, a
+    back-out round removes the slower half of the batch, and on the 975 ps start 6,018 of its 8,791
+    back-outs came from six endpoints that way, leaving 4,655 swaps. The cause is the capture clock
+    path, which the blame does not read: swapping six flip-flops on the worst endpoint's capture leaf
+    net to RVT took 1.58 ps from its slack (run 2026-12-21-imgpipe-pass-975), and that endpoint sits
+    exactly at its bar.

@@ -1,0 +1,143 @@
+# Image pipeline at full size: a whole pass on the 975 ps start
+
+One pass of the tool, both stages, on the frozen start recorded in `2026-12-21-imgpipe-start-975.md`,
+with the tool at commit 628c709. The start was first rebuilt from RTL into an empty build tree on a
+new 15-core machine (`make imgpipe-start NUM_CORES=15`, 59.6 minutes: global route 22.6, detailed
+route 20.6 at 21.3 GB). It came out identical to the recorded start, with the same repair logs,
+516,847 vias and the same start slacks.
+
+The chain ran the steps of the specification's "Running a block", with the physical guard given on
+the command line so that the pass did not wait for a noise run, and the noise run on the pass's own
+rerouted nets afterwards to check that guard and to set the wirelength limit:
+
+| step | command | wall time |
+|---|---|---|
+| start's figures and net set | `make imgpipe-check NOFLOW=1` | 2.2 min |
+| start's sign-off run (beside the pass) | `make imgpipe-signoff-start NOFLOW=1 SIGNOFF_ONLY=<CI's list>` | 6.6 min |
+| correlation with sign-off | `make imgpipe-correlate` | 2 min |
+| the pass | `bin/legrandite recover ... --guard 5.0 --nets build/imgpipe/check/physical_nets.txt` | 24.2 min |
+| noise run on the pass's 12 rerouted nets | `make imgpipe-noise-pass` (two reroutes side by side) | 19.9 min |
+| result's GDS and sign-off run (beside the noise run) | `scripts/stream_gds.py`, `scripts/result_signoff.py`, `signoff run ... --only <CI's list>` | 9.1 min |
+| the four bars | `make imgpipe-judge NOISE_REPORT=build/imgpipe/noise-pass/noise.txt` | 0.3 min |
+
+The guard of 5.0 ps is about one and a half times the 3.18 ps that the noise run on the 890 ps start
+measured. The list of sign-off checks is CI's (design, structure, equiv, frozen, crossings, placement,
+macros, grid, routing, power, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions). Bench, coverage, mutants, gatesim, rtl and ir were not run on the start or
+the result in this chain, because the netlist's function is judged by equiv.
+
+## Start against sign-off
+
+`make imgpipe-correlate` read every scenario's setup and hold WNS and TNS within 0.0005 ps of
+sign-off's start run, and every setup, hold, slew, capacitance and fanout count exactly:
+
+```
+func/FF          hold_wns_ps                5.9775         5.9770     0.0005
+correlate: PASS, 0 differences over 1 ps
+```
+
+## Physical stage
+
+Of 7,891 physical candidates, 60 touch only the 50 nets of `legrandite check`'s net set. Selection
+tried 7, backed 3 out against the physical floors (2,992 endpoints within reach) and kept 4 removals
+of BUFx12f_ASAP7_75t_SL in the sharpening filter. The first ECO route, cropped to one window of
+1,310 um2 (6% of the die), left 4 corner-spacing markers beside held nets; the retry with the 7 named
+nets was clean:
+
+```
+[physical] route check clean: no new marker, no open, 61139 held nets unchanged, 918 of them clock or dont_touch (210.8 s)
+[   748.6 s] extraction: physical stage stands: 4 moves, wirelength 239242.8 -> 239222.4 um
+```
+
+## Vt stage
+
+The Vt stage kept 4,655 swaps (3,202 SLVT to LVT, 916 SLVT to RVT, 537 LVT to RVT) and backed 8,791
+out, in 7 batches of up to 2,000, against the 1 ps guard. Most back-outs were not charged to a cause.
+When a failing endpoint's worst path held no swapped cell, the round backed out the slower half of
+the batch, and six endpoints account for 6,018 of the back-outs, the worst setup endpoint of func/SS
+(`gen_smooth.smooth/gen_lane[0].class_sum_q[41]`, 1,515) among them. A probe on the start showed
+the cause: swapping to RVT the six other flip-flops on that endpoint's capture leaf net
+(`clknet_leaf_42_gen_smooth.smooth/_17468_`) took 1.58 ps from its slack, because the capture clock
+path, which the blame did not read, changed. The endpoint sits exactly at its bar, so any loss fails.
+
+## Results
+
+From `build/imgpipe/result/summary.txt`. The tool's leakage is Liberty's state average, for
+information; sign-off's figure is under the bars.
+
+| move | applied | typical leakage saved (nW) |
+|---|---|---|
+| Vt swap | 4,655 | 58,621.7 |
+| buffer removal | 4 | 326.8 |
+| downsize | 0 | 0 |
+
+| scenario | setup WNS (ps) | setup TNS (ps) | hold WNS (ps) | setup, hold, slew, capacitance misses |
+|---|---|---|---|---|
+| func/SS | 62.91 -> 63.01 | 0 -> 0 | 21.40 -> 27.19 | 0 -> 0 each |
+| func/TT | 211.43 -> 211.81 | 0 -> 0 | 15.27 -> 16.82 | 0 -> 0 each |
+| func/FF | 281.83 -> 282.17 | 0 -> 0 | 5.98 -> 5.98 | 0 -> 0 each |
+| pixel/SS | 85.97 -> 86.63 | 0 -> 0 | 21.40 -> 27.19 | 0 -> 0 each |
+| pixel/TT | 211.43 -> 211.81 | 0 -> 0 | 15.27 -> 16.82 | 0 -> 0 each |
+| pixel/FF | 281.83 -> 282.17 | 0 -> 0 | 5.98 -> 5.98 | 0 -> 0 each |
+
+| step | time (s) |
+|---|---|
+| load (6 workers) | 94.0 |
+| start timing | 3.0 |
+| classification | 31.8 |
+| physical selection | 143.5 |
+| ECO route: patch 14, route 170, splice 27, check 211 | 422.3 |
+| extraction and re-timing | 60.5 |
+| Vt stage | 618.2 |
+| write, with the result timed in fresh workers | 76.4 |
+| total | 1,449.7 |
+
+The tool's own time, reroutes aside, was 1,027 s (17.1 minutes), within the budget's 30. The Vt stage
+took 10.3 minutes against 10, most of it in worker requests (measure 462 s). Peak memory was 3.3 GB
+for the tool and 8.0 GB for its six workers together; the largest single process of the pass, a route
+check, reached 15.0 GB (`/usr/bin/time`, maximum resident set).
+
+## Noise
+
+`make imgpipe-noise-pass` rerouted the pass's 12 rerouted nets unedited three times (router seeds 1
+to 3), two at a time:
+
+| run | wirelength change (um) | worst setup loss (ps) | worst hold loss (ps) | endpoint slacks changed | attempts | route time (s) |
+|---|---|---|---|---|---|---|
+| 1 | -0.174 | 1.356 | 4.523 | 7,193 | 2 | 535 |
+| 2 | +0.408 | 1.804 | 4.581 | 6,082 | 2 | 533 |
+| 3 | -0.150 | 1.357 | 4.560 | 6,397 | 2 | 340 |
+
+```
+[physical] guard 4.581 ps, wirelength limit 0.408 um (0.0002%), 1192.9 s; see .../noise-pass/noise.txt
+```
+
+The measured guard, 4.581 ps, is below the 5.0 ps that the pass used, so by the specification's
+procedure the pass stands without a second run. The largest loss is a hold loss at func/SS and
+pixel/SS on `gen_sharpen.sharpen/gen_lane[3].product_q[112]`, whose hold slack is 269 ps, and 32
+hold losses over 1 ps were seen in all. Every first route left a corner-spacing marker beside a held
+net and every retry was clean. The route check's processes peaked at 14.9 GB.
+
+## Sign-off of the result and the bars
+
+The result's sign-off run passed 19 checks and failed clocks, with the same six items as the start
+(`out_sof` and four other registers on a long leaf wire of the core clock). grid now passes: the
+freed sites' fillers have their supplies tied. The drc check ran its deck on 45 of the die's 224
+windows, as on the start.
+
+```
+leakage            pass  at TT: 105548.2 -> 64014.0 nW, -39.4% (needs -15% or less, macros by the configuration's library); by Liberty's state average, for information: SS 963871.1 -> 619894.0 nW, -35.7%, FF 91990.2 -> 53840.1 nW, -41.5%
+timing/setup       pass  WNS/TNS ps: func/FF 281.8/0.0 -> 282.2/0.0, func/SS 62.9/0.0 -> 63.0/0.0, func/TT 211.4/0.0 -> 211.8/0.0, pixel/FF 281.8/0.0 -> 282.2/0.0, pixel/SS 86.0/0.0 -> 86.6/0.0, pixel/TT 211.4/0.0 -> 211.8/0.0
+timing/hold        pass  endpoints that miss: func/FF 0 -> 0, func/SS 0 -> 0, func/TT 0 -> 0, pixel/FF 0 -> 0, pixel/SS 0 -> 0, pixel/TT 0 -> 0
+timing/slew_cap    pass  pins over: slew func/FF 0 -> 0, capacitance func/FF 0 -> 0, slew func/SS 0 -> 0, ...
+layout/placement   pass  result's placement check pass
+layout/routing     pass  markers 0 -> 0, 0 without a match at the start (router_violations 0 -> 0)
+layout/deck        pass  markers 13350 -> 13350, 0 without a match at the start (drc_violations 0 -> 0, drc_stock_markers 13350 -> 13350); lvs pass
+layout/wirelength  pass  239242.8 -> 239222.4 um, growth -20.4 um (at most 0.4, noise +0.4)
+logic              pass  equiv and frozen pass; cells_added 0 (= 0), cells_moved 0 (= 0), cells_removed 4 (= 4), cells_resized 4655 (= 4655), nets_rerouted 11 (<= 12)
+verdict PASS: leakage pass, timing pass, layout pass, logic pass
+```
+
+All four bars pass. Standard-cell leakage at TT falls from 105,548.2 to 64,014.0 nW (-39.4%,
+sign-off's figure). The pass left most of its Vt candidates unswapped because of the blame described
+above. The start's clocks failure is the block's, and the result keeps it unchanged.
