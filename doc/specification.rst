@@ -309,7 +309,11 @@ The pass
    for the leakage that it saves and for the setup slack that it frees for later Vt swaps. A hold
    buffer in front of a macro pin is removed only where hold has room at every corner. Each batch is
    applied in the workers and re-timed. The largest contributors on every failing path are backed
-   out, and the batch is re-timed until it passes.
+   out, and the batch is re-timed until it passes. A failing path is the worst path to the failing
+   endpoint with its launch clock path, together with its capture clock path, because a swapped
+   register on a clock leaf net changes the clock arrival of every register on that net. Where no move
+   of the batch lies on the failing path, the moves whose cells share a net with it are backed out,
+   and where there are none either, the slower half of the batch.
 
 4. Route. Unchanged cells keep their places. A downsized cell keeps its origin, and a removed buffer
    leaves its sites free of filler until the stage is verified, so that a back-out can put the buffer

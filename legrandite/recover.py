@@ -209,10 +209,15 @@ class Session:
         return self.path_pins(violation.scenario, violation.endpoint, delay)
 
     def path_pins(self, scenario: str, endpoint: str, delay: str) -> list[str]:
+        """Pins of the worst path to the endpoint, its launch clock path included, and of its capture clock
+        path, because a swapped register on a capture leaf net moves the clock arrival of its neighbours."""
         tcl = (f"set _to [sta::find_pin {tcl_word(endpoint)}]\n"
                "if {$_to ne \"NULL\" && $_to ne \"\"} {\n"
                f"  foreach _end [find_timing_paths -to $_to -path_delay {delay} -group_path_count 1] {{\n"
-               "    foreach _pin [[$_end path] pins] {puts \"PP [get_full_name $_pin]\"}\n  }\n}")
+               "    foreach _pin [[$_end path] pins] {puts \"PP [get_full_name $_pin]\"}\n"
+               "    set _capture [$_end target_clk_path]\n"
+               "    if {$_capture ne \"NULL\" && $_capture ne \"\" && ![catch {$_capture pins} _pins]} {\n"
+               "      foreach _pin $_pins {puts \"PP [get_full_name $_pin]\"}\n    }\n  }\n}")
         with self.timed("path query"):
             text = self.call(scenario, tcl)
         return [line[3:] for line in text.splitlines() if line.startswith("PP ")]
