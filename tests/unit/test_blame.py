@@ -1,0 +1,284 @@
+# Blame of failing paths
+
+import time
+
+import pytest
+
+from conftest import mini_config, mini_data, progress, write_config
+from legrandite import config as configuration
+from legrandite.candidates import Candidate
+from legrandite.recover import Progress, Session
+from legrandite.select import Stage, plain
+from legrandite.timing import Violation
+
+SCENARIO = "func/SS"
+
+# One clock root feeds three leaf nets. The path to capture/D launches on leaf a and is captured on
+# leaf b, where the register r_leaf sits too. The path to far/D lies wholly on leaf c.
+NETS = {
+    "clk": ["clk", "clock_root/A"],
+    "clk_root": ["clock_root/Y", "clock_leaf_a/A", "clock_leaf_b/A", "clock_leaf_c/A"],
+    "clk_leaf_a": ["clock_leaf_a/Y", "launch/CLK", "r_launch_side/CLK"],
+    "clk_leaf_b": ["clock_leaf_b/Y", "capture/CLK", "r_leaf/CLK"],
+    "clk_leaf_c": ["clock_leaf_c/Y", "far_launch/CLK", "far/CLK"],
+    "launch_q": ["launch/QN", "u_and/A", "u_side/A"],
+    "capture_d": ["u_and/Y", "capture/D"],
+    "far_q": ["far_launch/QN", "far_inverter/A"],
+    "far_d": ["far_inverter/Y", "far/D"],
+}
+ROOT = ["clk", "clock_root/A", "clock_root/Y"]
+PATHS = {
+    "capture/D": {
+        "launch": ROOT + ["clock_leaf_a/A", "clock_leaf_a/Y", "launch/CLK"],
+        "data": ["launch/QN", "u_and/A", "u_and/Y", "capture/D"],
+        "capture": ROOT + ["clock_leaf_b/A", "clock_leaf_b/Y", "capture/CLK"],
+    },
+    "far/D": {
+        "launch": ROOT + ["clock_leaf_c/A", "clock_leaf_c/Y", "far_launch/CLK"],
+        "data": ["far_launch/QN", "far_inverter/A", "far_inverter/Y", "far/D"],
+        "capture": ROOT + ["clock_leaf_c/A", "clock_leaf_c/Y", "far/CLK"],
+    },
+}
+
+
+class Workers:
+    """Stand-in for the session on the small netlist above. An endpoint named in failures breaks its floor
+    for as long as any of its culprits is applied. A failing path is given as its data path, launch clock
+    path and capture clock path, as the session reads it from the timer."""
+
+    def __init__(self, failures):
+        self.failures = failures
+        self.live: set[str] = set()
+        self.backed_out: list[tuple[str, str]] = []
+        self.asked: list[list[str]] = []
+        self.physical = self
+        self.places: dict[str, tuple[float, float]] = {}
+
+    def progress(self, text):
+        progress(text)
+
+    def request_times(self):
+        return "none"
+
+    def measure(self):
+        return {endpoint: failure for endpoint, failure in self.failures.items() if self.live & failure["culprits"]}
+
+    def violations(self, figures, floors):
+        return [Violation(failure["check"], SCENARIO, endpoint, failure["slack"], 0.0)
+                for endpoint, failure in sorted(figures.items())]
+
+    def true_up(self):
+        return False
+
+    def apply(self, batch, stage):
+        self.live |= {candidate.instance for candidate in batch}
+
+    def undo(self, batch):
+        self.live -= {candidate.instance for candidate in batch}
+
+    def failing_pins(self, violation):
+        path = PATHS[violation.endpoint]
+        return path["data"][::-1] + path["launch"][::-1] + path["capture"][::-1]
+
+    def neighbours(self, pins):
+        self.asked.append(list(pins))
+        found = set()
+        for members in NETS.values():
+            if set(pins) & set(members):
+                found |= {pin.rpartition("/")[0] for pin in members if "/" in pin}
+        return sorted(found)
+
+    def nearest(self, pins, live):
+        spot = self.places.get(pins[0].rpartition("/")[0])
+        placed = [candidate for candidate in live if candidate.instance in self.places]
+        if spot is None or not placed:
+            return []
+        return [min(placed, key=lambda candidate: abs(self.places[candidate.instance][0] - spot[0])
+                    + abs(self.places[candidate.instance][1] - spot[1]))]
+
+    def record_back_out(self, candidate, violation):
+        self.backed_out.append((candidate.instance, violation.endpoint))
+
+    def setup_bar(self, scenario):
+        return 0.0
+
+    def refresh(self, pending):
+        pass
+
+    def rescore(self, candidates):
+        pass
+
+    def physical_refusal(self, candidate, used_nets):
+        return None
+
+    def note(self, candidate):
+        pass
+
+
+def failure(check, *culprits, slack=-1.0):
+    return {"check": check, "culprits": set(culprits), "slack": slack}
+
+
+def swap(name, delay, master="NAND2x1_ASAP7_75t_SL"):
+    target = master.replace("_SL", "_R")
+    return Candidate(instance=name, master=master, move="vt", targets=[target], target=target, saved_nw=5.0,
+                     delay_ps=delay, score=100.0 - delay, slacks={SCENARIO: 300.0})
+
+
+def downsize(name, delay, nets):
+    return Candidate(instance=name, master="BUFx4_ASAP7_75t_R", move="downsize", targets=["BUFx2_ASAP7_75t_R"],
+                     target="BUFx2_ASAP7_75t_R", saved_nw=10.0, delay_ps=delay, score=100.0 - delay,
+                     slacks={SCENARIO: 300.0}, nets=list(nets))
+
+
+def others(count):
+    """Moves away from every path, each slower than any move on or beside one."""
+    return [swap(f"u{index}", 2.0 + index) for index in range(1, count + 1)]
+
+
+def run_stage(moves, workers, name="vt"):
+    stage = Stage(workers, name, floors={}, guard_ps=1.0, limit=100 if name == "physical" else len(moves))
+    stage.run(moves)
+    for candidate in moves:
+        print(f"{candidate.instance} delay {candidate.delay_ps} -> {candidate.state} {candidate.reason}")
+    progress(f"{name} stage: {stage.batches} batch, {stage.back_outs} backed out {workers.backed_out}")
+    return stage
+
+
+def outcome(moves):
+    return {candidate.instance: (candidate.state, candidate.reason) for candidate in moves}
+
+
+def kept(moves, *names):
+    return {candidate.instance: ("applied", "applied") for candidate in moves if candidate.instance not in names}
+
+
+# Capture clock path
+
+
+@pytest.mark.parametrize("check", ["setup", "hold"])
+def test_register_on_the_capture_leaf_net_is_backed_out_alone(check):
+    register = swap("r_leaf", 0.3, master="DFFHQNx1_ASAP7_75t_SL")
+    moves = [register] + others(5)
+    workers = Workers({"capture/D": failure(check, "r_leaf")})
+    run_stage(moves, workers)
+
+    assert outcome(moves) == {"r_leaf": ("backed_out", f"backed_out_{check}"), **kept(moves, "r_leaf")}
+    assert workers.backed_out == [("r_leaf", "capture/D")]
+    path = {pin.rpartition("/")[0] for pin in workers.failing_pins(Violation(check, SCENARIO, "capture/D", -1.0, 0.0))}
+    assert "r_leaf" not in path, "the stand-in puts r_leaf on the failing path"
+    assert any("capture/CLK" in pins for pins in workers.asked), "the capture clock pins were never looked beside"
+
+
+def test_registers_on_both_leaf_nets_are_backed_out():
+    moves = [swap("r_leaf", 0.3, master="DFFHQNx1_ASAP7_75t_SL"),
+             swap("r_launch_side", 0.2, master="DFFHQNx1_ASAP7_75t_SL")] + others(4)
+    workers = Workers({"capture/D": failure("setup", "r_leaf", "r_launch_side")})
+    run_stage(moves, workers)
+    assert outcome(moves) == {"r_leaf": ("backed_out", "backed_out_setup"),
+                              "r_launch_side": ("backed_out", "backed_out_setup"),
+                              **kept(moves, "r_leaf", "r_launch_side")}
+
+
+# Fallback
+
+
+def test_slower_half_is_backed_out_when_nothing_lies_on_or_beside_the_path():
+    moves = others(6)
+    workers = Workers({"far/D": failure("setup", "u5")})
+    run_stage(moves, workers)
+    assert workers.asked, "the stage fell back without looking beside the failing path"
+    slower = ("u4", "u5", "u6")
+    assert outcome(moves) == {**{name: ("backed_out", "backed_out_setup") for name in slower},
+                              **kept(moves, *slower)}
+    assert sorted(name for name, _ in workers.backed_out) == list(slower)
+
+
+# Moves on the path
+
+
+def test_move_on_the_data_path_is_blamed_before_its_neighbours():
+    moves = [swap("u_and", 1.5), swap("r_leaf", 3.0, master="DFFHQNx1_ASAP7_75t_SL"), swap("u_side", 4.0)]
+    moves += others(3)
+    workers = Workers({"capture/D": failure("setup", "u_and")})
+    run_stage(moves, workers)
+    assert outcome(moves) == {"u_and": ("backed_out", "backed_out_setup"), **kept(moves, "u_and")}
+    assert workers.backed_out == [("u_and", "capture/D")]
+
+
+def test_physical_side_load_is_blamed_before_the_nearest_move():
+    side = downsize("u_side", 0.4, ["launch_q", "side_y"])
+    nearby = downsize("u_near", 2.5, ["near_a", "near_y"])
+    moves = [side, nearby] + [downsize(f"u{index}", 2.0 + index, [f"n{index}a", f"n{index}y"]) for index in range(1, 4)]
+    workers = Workers({"capture/D": failure("setup", "u_side")})
+    workers.places = {"capture": (10.0, 10.0), "launch": (4.0, 10.0), "u_side": (30.0, 10.0),
+                      "u_near": (11.0, 10.0)}
+    run_stage(moves, workers, name="physical")
+    assert outcome(moves) == {"u_side": ("backed_out", "backed_out_setup"), **kept(moves, "u_side")}
+
+
+# Reduced block
+
+REGISTER_ENDPOINTS = 5
+
+
+def one_mode(folder):
+    """The reduced block with its first mode only, which keeps it to three workers."""
+    data = mini_data(mini_config())
+    data["mode"] = data["mode"][:1]
+    return configuration.load(write_config(folder / "blame.toml", data))
+
+
+def capture_registers(session, endpoints):
+    """Register D pins with a setup slack, worst first, each with its clock pin and the driver of its clock net."""
+    instances = {plain(name): name for name in session.design.instances}
+    found = []
+    for pin, (setup, _) in endpoints.items():
+        owner, _, name = pin.rpartition("/")
+        if name != "D" or setup is None or plain(owner) not in instances:
+            continue
+        instance = instances[plain(owner)]
+        master = session.library.masters.get(session.design.instances[instance].master)
+        if master is None or not master.is_sequential:
+            continue
+        clocks = [name for name, pin_info in master.pins.items() if pin_info.is_clock]
+        net = session.connectivity.pins[instance].get(clocks[0]) if clocks else None
+        driver = session.design.nets[net].driver if net in session.design.nets else ""
+        if "/" not in driver:
+            continue
+        found.append((setup, pin, f"{plain(owner)}/{clocks[0]}", plain(driver).rpartition("/")[0]))
+    return sorted(found)
+
+
+@pytest.mark.block
+def test_path_pins_hold_the_capture_clock_path(tmp_path):
+    started = time.monotonic()
+    session = Session(one_mode(tmp_path), tmp_path / "session", Progress())
+    try:
+        session.start()
+        scenario = session.scenarios[0].name
+        endpoints = session.measure()[scenario].endpoints
+        progress(f"{scenario}: {len(endpoints)} endpoints timed after {time.monotonic() - started:.0f} s")
+
+        # Worst register endpoints
+        registers = capture_registers(session, endpoints)
+        assert registers, f"{scenario} times no register D pin on a buffered clock net"
+        for setup, endpoint, clock_pin, driver in registers[:REGISTER_ENDPOINTS]:
+            for delay in ("max", "min"):
+                pins = {plain(pin) for pin in session.path_pins(scenario, endpoint, delay)}
+                owners = {pin.rpartition("/")[0] for pin in pins}
+                progress(f"{endpoint} ({setup:.2f} ps) {delay}: {len(pins)} pins, clock net driven by {driver}")
+                assert plain(endpoint) in pins, f"{endpoint} {delay}: the endpoint is not on its own path"
+                assert clock_pin in pins, f"{endpoint} {delay}: the capture clock pin {clock_pin} is missing"
+                assert driver in owners, f"{endpoint} {delay}: the clock buffer {driver} of the capture leaf is missing"
+
+        # Worst output port
+        ports = sorted((setup, pin) for pin, (setup, _) in endpoints.items() if "/" not in pin and setup is not None)
+        assert ports, f"{scenario} times no output port"
+        setup, port = ports[0]
+        pins = session.path_pins(scenario, port, "max")
+        progress(f"{port} ({setup:.2f} ps): {len(pins)} pins")
+        assert port in {plain(pin) for pin in pins}
+    finally:
+        session.close()
+    progress(f"block test took {time.monotonic() - started:.0f} s")
