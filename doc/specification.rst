@@ -312,7 +312,9 @@ The pass
    out, and the batch is re-timed until it passes. A failing path is the worst path to the failing
    endpoint with its launch clock path, together with its capture clock path, because a swapped
    register on a clock leaf net changes the clock arrival of every register on that net. Where no move
-   of the batch lies on the failing path, the moves whose cells share a net with it are backed out,
+   of the batch lies on the failing path, the moves whose cells share a net with a cell on it are
+   backed out (the timer takes the worst slew of all inputs at a cell's output, so the driver of a
+   side input counts),
    then, in the physical stage, the moves whose nets lie nearest to it, and where there are none
    either, the slower half of the batch.
 

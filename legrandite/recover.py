@@ -239,18 +239,20 @@ class Session:
         return pins
 
     def neighbours(self, pins: list[str]) -> list[str]:
-        """Instances that share a net with the given pins."""
+        """Instances that share a net with a cell of the given pins. Every net of such a cell counts, not only
+        the pins' own, because the timer takes the worst slew of all inputs at a cell's output, so a swapped
+        driver of a side input changes the delays along the path."""
         nets = set()
         by_name = self._plain_pins()
         for pin in pins:
             owner, _, name = plain(pin).rpartition("/")
-            net = by_name.get(owner, {}).get(name)
-            if net:
-                nets.add(net)
+            nets.update(net for net in by_name.get(owner, {}).values() if net)
+            if not owner and name in self.design.nets:
+                nets.add(name)
         found = set()
         for net in nets:
             entry = self.design.nets.get(net)
-            if entry is None:
+            if entry is None or (entry.sigtype or "").upper() in ("POWER", "GROUND"):
                 continue
             for pin in classify._net_pins(entry):
                 found.add(plain(pin).rpartition("/")[0])
