@@ -282,3 +282,82 @@ def test_path_pins_hold_the_capture_clock_path(tmp_path):
     finally:
         session.close()
     progress(f"block test took {time.monotonic() - started:.0f} s")
+
+
+# Neighbours on the reduced block
+
+SIDE_INPUT_ENDPOINTS = 20
+
+
+def own_net_cells(session, instances, path):
+    """Cells on the nets of the path's own pins."""
+    cells = set()
+    for pin in path:
+        owner, _, name = pin.rpartition("/")
+        net = session.connectivity.pins.get(instances.get(owner, ""), {}).get(name)
+        if net in session.design.nets:
+            entry = session.design.nets[net]
+            cells |= {plain(member).rpartition("/")[0] for member in [entry.driver, *entry.loads] if "/" in member}
+    return cells
+
+
+def side_input(session, instances, path, beside):
+    """An input of a combinational path cell that is off the path, with its driver. The driver must lie on none
+    of the path's own nets, so that only the side input can make it a neighbour."""
+    on_path = set(path)
+    for owner in dict.fromkeys(pin.rpartition("/")[0] for pin in path):
+        instance = instances.get(owner)
+        if instance is None:
+            continue
+        master = session.library.masters.get(session.design.instances[instance].master)
+        if master is None or master.is_sequential or master.is_clock_gate:
+            continue
+        for name, pin_info in sorted(master.pins.items()):
+            net = session.connectivity.pins[instance].get(name)
+            if pin_info.direction != "input" or f"{owner}/{name}" in on_path or net not in session.design.nets:
+                continue
+            driver = plain(session.design.nets[net].driver).rpartition("/")[0]
+            if driver and driver != owner and driver not in beside:
+                return f"{owner}/{name}", driver
+    return None
+
+
+@pytest.mark.block
+def test_neighbours_hold_the_drivers_of_side_inputs(tmp_path):
+    started = time.monotonic()
+    session = Session(one_mode(tmp_path), tmp_path / "session", Progress())
+    try:
+        session.start()
+        scenario = session.scenarios[0].name
+        endpoints = session.measure()[scenario].endpoints
+        instances = {plain(name): name for name in session.design.instances}
+        progress(f"{scenario}: {len(endpoints)} endpoints, {len(instances)} instances after "
+                 f"{time.monotonic() - started:.0f} s")
+
+        # Find a worst path with a side input
+        side = None
+        registers = capture_registers(session, endpoints)[:SIDE_INPUT_ENDPOINTS]
+        for setup, endpoint, _, _ in registers:
+            pins = session.path_pins(scenario, endpoint, "max")
+            path = [plain(pin) for pin in pins]
+            beside = own_net_cells(session, instances, path)
+            side = side_input(session, instances, path, beside)
+            progress(f"{endpoint} ({setup:.2f} ps): {len(set(path))} pins, {len(beside)} cells on its own nets, "
+                     f"side input {side[0] if side else 'none'}")
+            if side:
+                break
+        assert side, f"none of the {len(registers)} worst register paths in {scenario} has a side input " \
+                     "driven from off the path"
+
+        # Check the neighbours
+        pin, driver = side
+        neighbours = set(session.neighbours(pins))
+        progress(f"{len(neighbours)} neighbours, side input {pin} driven by {driver}")
+        assert driver in neighbours, f"{driver} drives the side input {pin} but is not a neighbour"
+        missing = sorted(beside - neighbours)
+        assert not missing, f"{len(missing)} cells on the path's own nets are not neighbours, such as {missing[:3]}"
+        assert len(neighbours) < len(instances) / 10, \
+            f"{len(neighbours)} neighbours of {len(instances)} instances, as if a power or ground net were let through"
+    finally:
+        session.close()
+    progress(f"block test took {time.monotonic() - started:.0f} s")
