@@ -77,8 +77,8 @@ Figures name the run that made them; `runs/` holds the records.
 | full-size image pipeline start | routed and judged at core 975, pixel 1015 and bus 750 ps: worst slow-corner setup slack 62.9 ps (6.5%, inside the window), 25 checks pass, clocks fails at `out_sof`; frozen (run 2026-12-21-imgpipe-start-975) |
 | tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0005 ps on both, and every violation count equal (run 2026-12-21-imgpipe-pass-975) |
 | tool: physical stage | cropped ECO route with special wiring first, retry with FIXED neighbours (run 2026-12-21-eco-window); full size: 4 buffer removals routed clean, 61,139 held nets unchanged, and the stage stood after extraction (run 2026-12-21-imgpipe-pass-975) |
-| reduced block, Vt-only pass judged by sign-off | all four bars pass: typical leakage 12,317.1 -> 5,712.9 nW, -53.6% (run 2026-12-20-imgpipe_mini) |
-| full-size pass judged by sign-off | all four bars pass on the frozen 975 ps start: typical leakage 105,548.2 -> 64,014.0 nW, -39.4%, WNS and TNS no worse anywhere, no new violation, wirelength -20.4 um against a noise limit of +0.4 um, equiv and frozen pass; the result fails only the start's clocks check (run 2026-12-21-imgpipe-pass-975, tool at commit 628c709). The earlier pass on the 890 ps start is superseded (run 2026-12-21-imgpipe-pass) |
+| reduced block, Vt-only pass judged by sign-off | all four bars pass: typical leakage 12,317.1 -> 5,712.9 nW, -53.6% (run 2026-12-20-imgpipe_mini); in CI from a fresh clone at commit 6379fcf, 12,833.3 -> 6,196.5 nW, -51.7% |
+| full-size pass judged by sign-off | all four bars pass on the frozen 975 ps start: typical leakage 105,548.2 -> 47,036.5 nW, -55.4%, WNS and TNS no worse anywhere, no new violation, wirelength -20.4 um against a noise limit of +0.4 um, equiv and frozen pass; the result fails only the start's clocks check; 13.5 minutes of the tool's own time, reroutes aside (run 2026-12-21-imgpipe-pass-975, pass 3, tool at commit 6379fcf). The earlier pass on the 890 ps start is superseded (run 2026-12-21-imgpipe-pass) |
 | planted faults | 8 live rows caught, 2 marked gone (tests/faults/faults.tsv) |
 
 ## Known issues
@@ -114,10 +114,11 @@ Figures name the run that made them; `runs/` holds the records.
    took 6.1 minutes side by side. An earlier fresh clone took 29 minutes beside the full-size detailed
    routing, over the 20-minute aim. `make -j` is not used: under it the flow's own Makefile stops with
    "No rule to make target 2_1_floorplan.sdc".
-6. The Vt stage on the 975 ps start took 618 s (10.3 minutes) against the budget's 10, and the pass
-   17.1 minutes of the tool's own time, reroutes aside, within the budget's 30 (run
-   2026-12-21-imgpipe-pass-975). On the 890 ps start, whose worst slack was negative, it took 41
-   minutes (run 2026-12-21-imgpipe-pass). Each back-out round re-times every scenario, and a true-up
+6. The Vt stage's time depends on how often it backs out. On the 975 ps start it took 455 s (7.6
+   minutes, budget 10) and the pass 13.5 minutes of the tool's own time, reroutes aside (budget 30),
+   where the first pass, which backed out far more, took 10.3 and 17.1 minutes (run
+   2026-12-21-imgpipe-pass-975). On the 890 ps start, whose worst slack was negative, the Vt stage
+   took 41 minutes (run 2026-12-21-imgpipe-pass). Each back-out round re-times every scenario, and a true-up
    remakes every cell swapped in place, because swapMaster left endpoints up to 0.42 ps off a fresh
    session.
 7. Some Vt groups hold two drive strengths, because the kit's LEF for them is identical apart from the
@@ -150,10 +151,10 @@ Figures name the run that made them; `runs/` holds the records.
     timer's message (`ORD-0054`), not with status 2 and the file's name.
 18. The flow merges the GDS again on every call, with a new date inside, so the start's make target
     copies the GDS only with a changed database.
-19. The pass on the 975 ps start took its physical guard, 5.0 ps, from the command line (`--guard`)
-    instead of from a noise run on `legrandite check`'s 50 nets, which was not run for it. The noise
-    run on the pass's own 12 rerouted nets then measured 4.581 ps, under the guard used, so the pass
-    stands by the specification's procedure (run 2026-12-21-imgpipe-pass-975). The pass on the 890 ps
+19. The passes on the 975 ps start took their physical guard, 5.0 ps, from the command line
+    (`--guard`) instead of from a noise run on `legrandite check`'s 50 nets, which was not run for
+    them. The noise run on the passes' own 12 rerouted nets then measured 4.581 ps, under the guard
+    used, so the passes stand by the specification's procedure (run 2026-12-21-imgpipe-pass-975). The pass on the 890 ps
     start used 2.0 ps against a measured 3.184 ps and was not run again.
 20. The 890 ps result failed sign-off's grid check, because the 26 fillers that the ECO put in freed
     sites had their supply pins open. The tool now ties them, and grid passes on the 975 ps result
@@ -186,9 +187,10 @@ Figures name the run that made them; `runs/` holds the records.
     endpoints near it. CI therefore covers the physical stage with the block test that plants a failed
     route (a physical guard of 1.5 ps and a reach of 0.5 um), and its own pass runs the Vt stage
     alone.
-26. The Vt stage backs out too much. When a failing endpoint's worst path holds no swapped cell, a
-    back-out round removes the slower half of the batch, and on the 975 ps start 6,018 of its 8,791
-    back-outs came from six endpoints that way, leaving 4,655 swaps. The cause is the capture clock
-    path, which the blame does not read: swapping six flip-flops on the worst endpoint's capture leaf
-    net to RVT took 1.58 ps from its slack (run 2026-12-21-imgpipe-pass-975), and that endpoint sits
-    exactly at its bar.
+26. The Vt stage still backs out swaps that it cannot charge to a cause. When no swap of a batch lies
+    on a failing endpoint's path, on its launch or capture clock path or on a net of a cell of it, a
+    round backs out the slower half of the batch. The first pass on the 975 ps start did so for 6,018
+    of its 8,791 back-outs, because the blame read neither the capture clock path (six flip-flops
+    swapped on the worst endpoint's capture leaf net took 1.58 ps from it) nor side inputs. With both
+    read, the third pass backed out 3,883 and kept 6,246 swaps, and one halving of 937 swaps remained,
+    at an endpoint 0.2 ps under its floor whose cause was not traced (run 2026-12-21-imgpipe-pass-975).

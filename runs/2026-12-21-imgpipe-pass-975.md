@@ -1,10 +1,19 @@
-# Image pipeline at full size: a whole pass on the 975 ps start
+# Image pipeline at full size: whole passes on the 975 ps start
 
-One pass of the tool, both stages, on the frozen start recorded in `2026-12-21-imgpipe-start-975.md`,
-with the tool at commit 628c709. The start was first rebuilt from RTL into an empty build tree on a
-new 15-core machine (`make imgpipe-start NUM_CORES=15`, 59.6 minutes: global route 22.6, detailed
-route 20.6 at 21.3 GB). It came out identical to the recorded start, with the same repair logs,
-516,847 vias and the same start slacks.
+Three passes of the tool, both stages, on the frozen start recorded in `2026-12-21-imgpipe-start-975.md`.
+The first, with the tool at commit 628c709, showed that the Vt stage backed out most of its swaps
+without a cause. The second (commit ed22db0) and the third (commit 6379fcf) read more of a failing
+path before giving up on a cause, and the third gives the block's figures. Each pass was judged by
+sign-off in a fresh process, and all four bars pass on each. The start was first rebuilt from RTL into
+an empty build tree on a new 15-core machine (`make imgpipe-start NUM_CORES=15`, 59.6 minutes: global
+route 22.6, detailed route 20.6 at 21.3 GB). It came out identical to the recorded start, with the same
+repair logs, 516,847 vias and the same start slacks.
+
+| pass | tool commit | Vt swaps kept | backed out | leakage at TT by sign-off (nW) | change | tool time, reroutes aside |
+|---|---|---|---|---|---|---|
+| 1 | 628c709 | 4,655 | 8,791 | 105,548.2 -> 64,014.0 | -39.4% | 17.1 min |
+| 2 | ed22db0 | 5,203 | 6,050 | 105,548.2 -> 53,179.5 | -49.6% | 12.1 min |
+| 3 | 6379fcf | 6,246 | 3,883 | 105,548.2 -> 47,036.5 | -55.4% | 13.5 min |
 
 The chain ran the steps of the specification's "Running a block", with the physical guard given on
 the command line so that the pass did not wait for a noise run, and the noise run on the pass's own
@@ -36,7 +45,7 @@ func/FF          hold_wns_ps                5.9775         5.9770     0.0005
 correlate: PASS, 0 differences over 1 ps
 ```
 
-## Physical stage
+## Pass 1: physical stage
 
 Of 7,891 physical candidates, 60 touch only the 50 nets of `legrandite check`'s net set. Selection
 tried 7, backed 3 out against the physical floors (2,992 endpoints within reach) and kept 4 removals
@@ -49,7 +58,7 @@ nets was clean:
 [   748.6 s] extraction: physical stage stands: 4 moves, wirelength 239242.8 -> 239222.4 um
 ```
 
-## Vt stage
+## Pass 1: Vt stage
 
 The Vt stage kept 4,655 swaps (3,202 SLVT to LVT, 916 SLVT to RVT, 537 LVT to RVT) and backed 8,791
 out, in 7 batches of up to 2,000, against the 1 ps guard. Most back-outs were not charged to a cause.
@@ -60,7 +69,7 @@ the cause: swapping to RVT the six other flip-flops on that endpoint's capture l
 (`clknet_leaf_42_gen_smooth.smooth/_17468_`) took 1.58 ps from its slack, because the capture clock
 path, which the blame did not read, changed. The endpoint sits exactly at its bar, so any loss fails.
 
-## Results
+## Pass 1: results
 
 From `build/imgpipe/result/summary.txt`. The tool's leakage is Liberty's state average, for
 information; sign-off's figure is under the bars.
@@ -97,7 +106,7 @@ took 10.3 minutes against 10, most of it in worker requests (measure 462 s). Pea
 for the tool and 8.0 GB for its six workers together; the largest single process of the pass, a route
 check, reached 15.0 GB (`/usr/bin/time`, maximum resident set).
 
-## Noise
+## Pass 1: noise
 
 `make imgpipe-noise-pass` rerouted the pass's 12 rerouted nets unedited three times (router seeds 1
 to 3), two at a time:
@@ -118,7 +127,7 @@ pixel/SS on `gen_sharpen.sharpen/gen_lane[3].product_q[112]`, whose hold slack i
 hold losses over 1 ps were seen in all. Every first route left a corner-spacing marker beside a held
 net and every retry was clean. The route check's processes peaked at 14.9 GB.
 
-## Sign-off of the result and the bars
+## Pass 1: sign-off of the result and the bars
 
 The result's sign-off run passed 19 checks and failed clocks, with the same six items as the start
 (`out_sof` and four other registers on a long leaf wire of the core clock). grid now passes: the
@@ -141,3 +150,76 @@ verdict PASS: leakage pass, timing pass, layout pass, logic pass
 All four bars pass. Standard-cell leakage at TT falls from 105,548.2 to 64,014.0 nW (-39.4%,
 sign-off's figure). The pass left most of its Vt candidates unswapped because of the blame described
 above. The start's clocks failure is the block's, and the result keeps it unchanged.
+
+## Passes 2 and 3: back-outs that read the clock and the side inputs
+
+Pass 2 added the capture clock path to a failing path's pins. Its Vt stage kept 5,203 swaps and
+backed 6,050 out, and halving still took 915 swaps at once against
+`gen_sharpen.sharpen/gen_lane[3].product_q[61]`, which lay 0.59 ps under its floor with no swap on or
+beside its path. The timer gives a cell's output the worst slew of all its inputs, so a swapped driver
+of a side input slows the path without sharing a net with any pin of it. Pass 3 therefore counts every
+net of every cell on the path (power and ground left out) when it looks for neighbours. Its Vt stage
+kept 6,246 swaps and backed 3,883 out, and one halving of 937 swaps remained
+(`gen_smooth.smooth/gen_lane[3].product_q[14]`, 0.2 ps under its floor), whose cause lies further
+away and was not found.
+
+The physical stage of passes 2 and 3 made the same 4 buffer removals as pass 1 and routed them the same
+way, and their noise runs on the same 12 nets gave the same figures (guard 4.581 ps, limit +0.408 um),
+so the guard of 5.0 ps stands for all three.
+
+Pass 3, from `build/imgpipe/result/summary.txt` (1,011 LVT to RVT, 1,544 SLVT to LVT and 3,691 SLVT to
+RVT swaps):
+
+| move | applied | typical leakage saved (nW, Liberty's state average) |
+|---|---|---|
+| Vt swap | 6,246 | 82,180.7 |
+| buffer removal | 4 | 326.8 |
+| downsize | 0 | 0 |
+
+| scenario | setup WNS (ps) | setup TNS (ps) | hold WNS (ps) | setup, hold, slew, capacitance misses |
+|---|---|---|---|---|
+| func/SS | 62.91 -> 63.16 | 0 -> 0 | 21.40 -> 27.19 | 0 -> 0 each |
+| func/TT | 211.43 -> 212.01 | 0 -> 0 | 15.27 -> 16.82 | 0 -> 0 each |
+| func/FF | 281.83 -> 282.37 | 0 -> 0 | 5.98 -> 5.98 | 0 -> 0 each |
+| pixel/SS | 85.97 -> 87.19 | 0 -> 0 | 21.40 -> 27.19 | 0 -> 0 each |
+| pixel/TT | 211.43 -> 212.01 | 0 -> 0 | 15.27 -> 16.82 | 0 -> 0 each |
+| pixel/FF | 281.83 -> 282.37 | 0 -> 0 | 5.98 -> 5.98 | 0 -> 0 each |
+
+| step | pass 1 (s) | pass 2 (s) | pass 3 (s) |
+|---|---|---|---|
+| load (6 workers) | 94.0 | 71.2 | 87.6 |
+| start timing | 3.0 | 2.0 | 2.8 |
+| classification | 31.8 | 23.8 | 32.7 |
+| physical selection | 143.5 | 109.2 | 111.9 |
+| ECO route with its check and retry | 422.3 | 354.1 | 373.3 |
+| extraction and re-timing | 60.5 | 45.4 | 51.5 |
+| Vt stage | 618.2 | 395.8 | 455.1 |
+| write | 76.4 | 79.1 | 70.5 |
+| total | 1,449.7 | 1,080.6 | 1,185.4 |
+
+Pass 3 ran beside a CI run of the reduced block for its first 15 minutes. Its own time, reroutes
+aside, was 812 s (13.5 minutes), and its Vt stage 7.6 minutes, both within the budget. Peak memory was
+3.3 GB for the tool, 8.0 GB for the six workers and 14.9 GB for the route check. The result's sign-off
+run passed 19 checks and failed clocks with the start's six items.
+
+```
+leakage            pass  at TT: 105548.2 -> 47036.5 nW, -55.4% (needs -15% or less, macros by the configuration's library); by Liberty's state average, for information: SS 963871.1 -> 471017.5 nW, -51.1%, FF 91990.2 -> 38987.3 nW, -57.6%
+timing/setup       pass  WNS/TNS ps: func/FF 281.8/0.0 -> 282.4/0.0, func/SS 62.9/0.0 -> 63.2/0.0, func/TT 211.4/0.0 -> 212.0/0.0, pixel/FF 281.8/0.0 -> 282.4/0.0, pixel/SS 86.0/0.0 -> 87.2/0.0, pixel/TT 211.4/0.0 -> 212.0/0.0
+timing/hold        pass  endpoints that miss: func/FF 0 -> 0, func/SS 0 -> 0, func/TT 0 -> 0, pixel/FF 0 -> 0, pixel/SS 0 -> 0, pixel/TT 0 -> 0
+timing/slew_cap    pass  pins over: slew func/FF 0 -> 0, capacitance func/FF 0 -> 0, slew func/SS 0 -> 0, ...
+layout/placement   pass  result's placement check pass
+layout/routing     pass  markers 0 -> 0, 0 without a match at the start (router_violations 0 -> 0)
+layout/deck        pass  markers 13350 -> 13350, 0 without a match at the start (drc_violations 0 -> 0, drc_stock_markers 13350 -> 13350); lvs pass
+layout/wirelength  pass  239242.8 -> 239222.4 um, growth -20.4 um (at most 0.4, noise +0.4)
+logic              pass  equiv and frozen pass; cells_added 0 (= 0), cells_moved 0 (= 0), cells_removed 4 (= 4), cells_resized 6246 (= 6246), nets_rerouted 11 (<= 12)
+verdict PASS: leakage pass, timing pass, layout pass, logic pass
+```
+
+## Not done
+
+The noise run on `legrandite check`'s 50 nets (step 3 of the specification's procedure) was not run;
+the guard came from the command line and was checked by the noise run on the pass's own nets. Bench,
+coverage, mutants, gatesim, rtl and ir were not run on the results. The remaining halving in pass 3
+was not traced. Downsizing made no move: of the downsizes that touch only the net set's nets, 17 reach
+an endpoint within the guard of its bar (`near_bar`) and 13 share a net with another move
+(`shared_net`), and 107 others were excluded as `clock_pin` before the net set was applied.
