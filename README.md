@@ -111,7 +111,8 @@ Figures name the run that made them; `runs/` holds the records.
    commit 628c709 took 15.4 minutes (926 s) on a 15-core machine, with the full-size flow's placement and
    clock tree running beside it: the reduced block's flow took 9.2 minutes with the bench (2.0) beside
    it, and then the block tests, the ECO route test, the CI pass with its sign-off runs and the faults
-   took 6.1 minutes side by side. An earlier fresh clone took 29 minutes beside the full-size detailed
+   took 6.1 minutes side by side. At commit 6379fcf it took 15.2 minutes (912 s) beside a full-size
+   pass. An earlier fresh clone took 29 minutes beside the full-size detailed
    routing, over the 20-minute aim. `make -j` is not used: under it the flow's own Makefile stops with
    "No rule to make target 2_1_floorplan.sdc".
 6. The Vt stage's time depends on how often it backs out. On the 975 ps start it took 455 s (7.6
