@@ -63,11 +63,11 @@ Work that later changes the architecture is reviewed in the same way.
      - A route check follows each route: router checker, open check and held-net comparison. One
        retry with the named nets destroyed, then the stage is dropped. The database is written before
        extraction, and a change list and database as each stage ends.
-     - ``test_physical.py``: a blocked pin fails the route, and the retry, the fallback and the record
-       are checked.
-     - covered by ``test_recover.py::test_failed_route_falls_back`` on the reduced block, which CI runs
-       as ``make test-route``; ``test_physical.py`` not written. At full size every first route left
-       markers and every retry was clean (run 2026-12-21-imgpipe-pass)
+     - ``test_recover.py::test_failed_route_falls_back``: a walled-in pin fails the route, and the
+       retry, the fallback and the record are checked.
+     - passes on the reduced block in CI (``make test-route``). At full size every first route left a
+       corner-spacing marker beside a held net and every retry was clean (runs 2026-12-21-imgpipe-pass
+       and 2026-12-21-imgpipe-pass-975)
    * - R5
      - The ECO route rewires dont_touch nets and clock trunks, because the router moves neighbours
        whatever their wire type or dont_touch, and the pass never compared them.
