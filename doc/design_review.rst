@@ -155,8 +155,9 @@ Work that later changes the architecture is reviewed in the same way.
      - ``legrandite noise`` reroutes the pass's own nets unedited three times, and the wirelength bar
        is judged against it.
      - Image pipeline pass: the noise run beside the pass's wirelength change.
-     - full size: three reroutes of the pass's own 12 rerouted nets, guard 4.581 ps (the pass used 5.0)
-       and limit +0.408 um, against the pass's growth of -20.4 um (run 2026-12-21-imgpipe-pass-975)
+     - full size: three reroutes of the pass's own 12 rerouted nets, guard 4.581 ps and limit +0.408 um,
+       against the pass's growth of -20.4 um; three reroutes of the 50 nets of ``legrandite check``,
+       guard 6.950 ps, which the fourth pass used (run 2026-12-21-imgpipe-pass-975)
    * - R15
      - A flip-flop with a smaller master in its ladder is downsized. Its CLK pin changes shape, the
        clock net is rerouted, the route check reports a changed clock net and the whole physical stage

@@ -78,7 +78,7 @@ Figures name the run that made them; `runs/` holds the records.
 | tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0005 ps on both, and every violation count equal (run 2026-12-21-imgpipe-pass-975) |
 | tool: physical stage | cropped ECO route with special wiring first, retry with FIXED neighbours (run 2026-12-21-eco-window); full size: 4 buffer removals routed clean, 61,139 held nets unchanged, and the stage stood after extraction (run 2026-12-21-imgpipe-pass-975) |
 | reduced block, Vt-only pass judged by sign-off | all four bars pass: typical leakage 12,317.1 -> 5,712.9 nW, -53.6% (run 2026-12-20-imgpipe_mini); in CI from a fresh clone at commit 6379fcf, 12,833.3 -> 6,196.5 nW, -51.7% |
-| full-size pass judged by sign-off | all four bars pass on the frozen 975 ps start: typical leakage 105,548.2 -> 47,036.5 nW, -55.4%, WNS and TNS no worse anywhere, no new violation, wirelength -20.4 um against a noise limit of +0.4 um, equiv and frozen pass; the result fails only the start's clocks check; 13.5 minutes of the tool's own time, reroutes aside (run 2026-12-21-imgpipe-pass-975, pass 3, tool at commit 6379fcf). The earlier pass on the 890 ps start is superseded (run 2026-12-21-imgpipe-pass) |
+| full-size pass judged by sign-off | all four bars pass on the frozen 975 ps start: typical leakage 105,548.2 -> 47,036.5 nW, -55.4%, WNS and TNS no worse anywhere, no new violation, wirelength -20.4 um against a noise limit of +0.4 um, equiv and frozen pass; the result fails only the start's clocks check; 13.5 minutes of the tool's own time, reroutes aside (run 2026-12-21-imgpipe-pass-975, passes 3 and 4, tool at commit 6379fcf; pass 4 took its guard from the noise run on the 50 nets of `legrandite check`). The earlier pass on the 890 ps start is superseded (run 2026-12-21-imgpipe-pass) |
 | planted faults | 8 live rows caught, 2 marked gone (tests/faults/faults.tsv) |
 
 ## Known issues
@@ -152,10 +152,10 @@ Figures name the run that made them; `runs/` holds the records.
     timer's message (`ORD-0054`), not with status 2 and the file's name.
 18. The flow merges the GDS again on every call, with a new date inside, so the start's make target
     copies the GDS only with a changed database.
-19. The passes on the 975 ps start took their physical guard, 5.0 ps, from the command line
-    (`--guard`) instead of from a noise run on `legrandite check`'s 50 nets, which was not run for
-    them. The noise run on the passes' own 12 rerouted nets then measured 4.581 ps, under the guard
-    used, so the passes stand by the specification's procedure (run 2026-12-21-imgpipe-pass-975). The pass on the 890 ps
+19. The first three passes on the 975 ps start took their physical guard, 5.0 ps, from the command
+    line (`--guard`). The noise run on `legrandite check`'s 50 nets, run afterwards, measured 6.950 ps,
+    and the fourth pass, with that guard, gave exactly the third's netlist. The noise run on the
+    passes' own 12 rerouted nets measured 4.581 ps (run 2026-12-21-imgpipe-pass-975). The pass on the 890 ps
     start used 2.0 ps against a measured 3.184 ps and was not run again.
 20. The 890 ps result failed sign-off's grid check, because the 26 fillers that the ECO put in freed
     sites had their supply pins open. The tool now ties them, and grid passes on the 975 ps result

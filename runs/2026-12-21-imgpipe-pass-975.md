@@ -1,10 +1,12 @@
 # Image pipeline at full size: whole passes on the 975 ps start
 
-Three passes of the tool, both stages, on the frozen start recorded in `2026-12-21-imgpipe-start-975.md`.
+Four passes of the tool, both stages, on the frozen start recorded in `2026-12-21-imgpipe-start-975.md`.
 The first, with the tool at commit 628c709, showed that the Vt stage backed out most of its swaps
 without a cause. The second (commit ed22db0) and the third (commit 6379fcf) read more of a failing
-path before giving up on a cause, and the third gives the block's figures. Each pass was judged by
-sign-off in a fresh process, and all four bars pass on each. The start was first rebuilt from RTL into
+path before giving up on a cause. The fourth followed the specification's procedure in full, with the
+guard of a noise run on `legrandite check`'s nets, and gave exactly the third's netlist. Passes 3 and
+4 give the block's figures. Each pass was judged by sign-off in a fresh process, and all four bars
+pass on each. The start was first rebuilt from RTL into
 an empty build tree on a new 15-core machine (`make imgpipe-start NUM_CORES=15`, 59.6 minutes: global
 route 22.6, detailed route 20.6 at 21.3 GB). It came out identical to the recorded start, with the same
 repair logs, 516,847 vias and the same start slacks.
@@ -14,6 +16,7 @@ repair logs, 516,847 vias and the same start slacks.
 | 1 | 628c709 | 4,655 | 8,791 | 105,548.2 -> 64,014.0 | -39.4% | 17.1 min |
 | 2 | ed22db0 | 5,203 | 6,050 | 105,548.2 -> 53,179.5 | -49.6% | 12.1 min |
 | 3 | 6379fcf | 6,246 | 3,883 | 105,548.2 -> 47,036.5 | -55.4% | 13.5 min |
+| 4 | 6379fcf, guard 6.950 ps from the noise run | 6,246 | 3,883 | 105,548.2 -> 47,036.5 | -55.4% | 15.1 min |
 
 The chain ran the steps of the specification's "Running a block", with the physical guard given on
 the command line so that the pass did not wait for a noise run, and the noise run on the pass's own
@@ -215,11 +218,38 @@ logic              pass  equiv and frozen pass; cells_added 0 (= 0), cells_moved
 verdict PASS: leakage pass, timing pass, layout pass, logic pass
 ```
 
+## Pass 4: the specification's procedure in full
+
+Passes 1 to 3 took their guard from the command line. The noise run on `legrandite check`'s 50 nets
+(step 3 of the procedure, `make imgpipe-noise NOFLOW=1`, two reroutes at a time, 43.5 minutes, 14.9 GB
+for the largest process) ran afterwards:
+
+| run | wirelength change (um) | worst setup loss (ps) | worst hold loss (ps) | endpoint slacks changed | attempts | route time (s) |
+|---|---|---|---|---|---|---|
+| 1 | -0.714 | 6.939 | 2.817 | 46,608 | 2 | 1,059 |
+| 2 | -2.481 | 6.949 | 2.884 | 47,158 | 2 | 1,065 |
+| 3 | +1.269 | 6.950 | 2.318 | 46,719 | 2 | 1,150 |
+
+Its windows covered 42% of the die, and every first route left corner-spacing markers (18 or 19) that
+the retry cleared. The largest loss, 6.950 ps, is a setup loss at
+`gen_sharpen.sharpen/gen_lane[2].product_q[29]` (203 ps of slack), above the 5.0 ps that passes 1 to 3
+used. Pass 4 (commit 6379fcf) therefore ran with this report (`--noise build/imgpipe/noise/noise.txt`).
+Its physical selection reached 2,660 endpoints, backed 2 moves out and kept the same 4 buffer removals,
+and its Vt stage made the same 6,246 swaps: its `result.v` and change list are identical to pass 3's.
+Its own time, reroutes aside, was 908 s (15.1 minutes), and its result's sign-off run again passed 19
+checks and failed clocks with the start's six items. The noise run on its 12 rerouted nets gave the
+same figures as before (guard 4.581 ps, limit +0.408 um), and the bars:
+
+```
+leakage            pass  at TT: 105548.2 -> 47036.5 nW, -55.4% (needs -15% or less, macros by the configuration's library); ...
+layout/wirelength  pass  239242.8 -> 239222.4 um, growth -20.4 um (at most 0.4, noise +0.4)
+logic              pass  equiv and frozen pass; cells_added 0 (= 0), cells_moved 0 (= 0), cells_removed 4 (= 4), cells_resized 6246 (= 6246), nets_rerouted 11 (<= 12)
+verdict PASS: leakage pass, timing pass, layout pass, logic pass
+```
+
 ## Not done
 
-The noise run on `legrandite check`'s 50 nets (step 3 of the specification's procedure) was not run;
-the guard came from the command line and was checked by the noise run on the pass's own nets. Bench,
-coverage, mutants, gatesim, rtl and ir were not run on the results. The remaining halving in pass 3
+Bench, coverage, mutants, gatesim, rtl and ir were not run on the results. The remaining halving in pass 3
 was not traced. Downsizing made no move: of the downsizes that touch only the net set's nets, 17 reach
 an endpoint within the guard of its bar (`near_bar`) and 13 share a net with another move
 (`shared_net`), and 107 others were excluded as `clock_pin` before the net set was applied.
