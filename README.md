@@ -197,5 +197,5 @@ Figures name the run that made them; `runs/` holds the records.
     at an endpoint 0.2 ps under its floor whose cause was not traced (run 2026-12-21-imgpipe-pass-975).
 27. Downsizing made no move at full size. Of the downsizes that touch only the net set's 50 nets, 17
     reach an endpoint within the guard of its bar (`near_bar`) and 13 share a net with another move
-    (`shared_net`), and 107 flip-flop downsizes are refused as `clock_pin` (run
-    2026-12-21-imgpipe-pass-975, pass 3). The physical stage's leakage is 4 buffer removals, 326.8 nW.
+    (`shared_net`), and 107 downsizes of cells with a clock pin are refused as `clock_pin` (run
+    2026-12-21-imgpipe-pass-975, pass 3). The physical stage saved 326.8 nW with 4 buffer removals.
