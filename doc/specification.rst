@@ -314,8 +314,10 @@ The pass
    register on a clock leaf net changes the clock arrival of every register on that net. Where no move
    of the batch lies on the failing path, the moves whose cells share a net with a cell on it are
    backed out (the timer takes the worst slew of all inputs at a cell's output, so the driver of a
-   side input counts), then, in the physical stage, the moves whose nets lie nearest to it, and where
-   there are none either, the slower half of the batch.
+   side input counts), then the moves whose cells share a net with a driver of such a side input,
+   because a slower input slew at that driver reaches the path in the same way. After these, in the
+   physical stage, the moves whose nets lie nearest to it are backed out, and where there are none
+   either, the slower half of the batch.
 
 4. Route. Unchanged cells keep their places. A downsized cell keeps its origin, and a removed buffer
    leaves its sites free of filler until the stage is verified, so that a back-out can put the buffer

@@ -258,6 +258,23 @@ class Session:
                 found.add(plain(pin).rpartition("/")[0])
         return sorted(found)
 
+    def side_input_fanin(self, pins: list[str]) -> list[str]:
+        """Instances that share a net with a driver of a side input of the given pins' cells, other than
+        the neighbours themselves. A slower input slew at such a driver slows its output, and the timer
+        carries that slew through the side input onto the path."""
+        path_cells = {plain(pin).rpartition("/")[0] for pin in pins}
+        by_name = self._plain_pins()
+        drivers = set()
+        for cell in path_cells:
+            for net in by_name.get(cell, {}).values():
+                entry = self.design.nets.get(net) if net else None
+                if entry is None or (entry.sigtype or "").upper() in ("POWER", "GROUND"):
+                    continue
+                driver = classify._driver(entry)
+                if driver and plain(driver).rpartition("/")[0] not in path_cells | {""}:
+                    drivers.add(driver)
+        return sorted(set(self.neighbours(sorted(drivers))) - set(self.neighbours(pins)))
+
     def _plain_pins(self):
         # Rebuild only when instances come or go; the pin maps themselves are shared.
         if getattr(self, "_plain_count", None) != len(self.connectivity.pins):

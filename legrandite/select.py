@@ -169,6 +169,8 @@ class Stage:
             on_path = [by_instance[name] for name in path_instances if name in by_instance]
             if not on_path:
                 on_path = [by_instance[name] for name in self.session.neighbours(pins) if name in by_instance]
+            if not on_path:
+                on_path = [by_instance[name] for name in self.session.side_input_fanin(pins) if name in by_instance]
             if not on_path and self.name == "physical":
                 on_path = self.session.nearest(pins or [violation.endpoint], live)
             if not on_path:
