@@ -14,7 +14,8 @@ from legrandite.timing import Violation
 SCENARIO = "func/SS"
 
 # One clock root feeds three leaf nets. The path to capture/D launches on leaf a and is captured on
-# leaf b, where the register r_leaf sits too. The path to far/D lies wholly on leaf c.
+# leaf b, where the register r_leaf sits too. Its gate u_and has a side input from u_side_driver, which
+# is fed by u_far_driver, a cell on no net of the path. The path to far/D lies wholly on leaf c.
 NETS = {
     "clk": ["clk", "clock_root/A"],
     "clk_root": ["clock_root/Y", "clock_leaf_a/A", "clock_leaf_b/A", "clock_leaf_c/A"],
@@ -23,6 +24,9 @@ NETS = {
     "clk_leaf_c": ["clock_leaf_c/Y", "far_launch/CLK", "far/CLK"],
     "launch_q": ["launch/QN", "u_and/A", "u_side/A"],
     "capture_d": ["u_and/Y", "capture/D"],
+    "side_b": ["u_side_driver/Y", "u_and/B"],
+    "side_a": ["u_far_driver/Y", "u_side_driver/A"],
+    "far_in": ["far_in", "u_far_driver/A"],
     "far_q": ["far_launch/QN", "far_inverter/A"],
     "far_d": ["far_inverter/Y", "far/D"],
 }
@@ -41,16 +45,32 @@ PATHS = {
 }
 
 
+def owner(pin):
+    return pin.rpartition("/")[0] if "/" in pin else pin
+
+
+def sharing(pins):
+    """Cells on any net of the pins' cells, or on the net of a port among the pins."""
+    owners = {owner(pin) for pin in pins}
+    found = set()
+    for members in NETS.values():
+        if owners & {owner(pin) for pin in members}:
+            found |= {pin.rpartition("/")[0] for pin in members if "/" in pin}
+    return found
+
+
 class Workers:
     """Stand-in for the session on the small netlist above. An endpoint named in failures breaks its floor
     for as long as any of its culprits is applied. A failing path is given as its data path, launch clock
-    path and capture clock path, as the session reads it from the timer."""
+    path and capture clock path, as the session reads it from the timer. The first member of a net in
+    NETS is its driver."""
 
     def __init__(self, failures):
         self.failures = failures
         self.live: set[str] = set()
         self.backed_out: list[tuple[str, str]] = []
         self.asked: list[list[str]] = []
+        self.asked_fanin: list[list[str]] = []
         self.physical = self
         self.places: dict[str, tuple[float, float]] = {}
 
@@ -82,11 +102,14 @@ class Workers:
 
     def neighbours(self, pins):
         self.asked.append(list(pins))
-        found = set()
-        for members in NETS.values():
-            if set(pins) & set(members):
-                found |= {pin.rpartition("/")[0] for pin in members if "/" in pin}
-        return sorted(found)
+        return sorted(sharing(pins))
+
+    def side_input_fanin(self, pins):
+        self.asked_fanin.append(list(pins))
+        cells = {pin.rpartition("/")[0] for pin in pins if "/" in pin}
+        drivers = [members[0] for members in NETS.values()
+                   if "/" in members[0] and owner(members[0]) not in cells and cells & {owner(pin) for pin in members}]
+        return sorted(sharing(drivers) - sharing(pins))
 
     def nearest(self, pins, live):
         spot = self.places.get(pins[0].rpartition("/")[0])
@@ -215,6 +238,74 @@ def test_physical_side_load_is_blamed_before_the_nearest_move():
                       "u_near": (11.0, 10.0)}
     run_stage(moves, workers, name="physical")
     assert outcome(moves) == {"u_side": ("backed_out", "backed_out_setup"), **kept(moves, "u_side")}
+
+
+# Cells beside the driver of a side input
+
+FAR_DRIVER = "u_far_driver"
+
+
+def capture_path_pins(workers):
+    return workers.failing_pins(Violation("setup", SCENARIO, "capture/D", -1.0, 0.0))
+
+
+def check_rings(workers):
+    """The stand-in keeps u_far_driver off the path and its neighbours, and in the side input fan-in."""
+    pins = capture_path_pins(workers)
+    assert FAR_DRIVER not in {pin.rpartition("/")[0] for pin in pins}, "the stand-in puts u_far_driver on the path"
+    assert FAR_DRIVER not in sharing(pins), "the stand-in makes u_far_driver a neighbour of the path"
+    assert "u_side_driver" in sharing(pins), "the stand-in leaves the side input's driver out of the neighbours"
+    assert workers.side_input_fanin(pins) == [FAR_DRIVER]
+    workers.asked_fanin.clear()
+
+
+@pytest.mark.parametrize("check", ["setup", "hold"])
+def test_cell_feeding_a_side_input_driver_is_backed_out_alone(check):
+    moves = [swap(FAR_DRIVER, 0.3)] + others(5)
+    workers = Workers({"capture/D": failure(check, FAR_DRIVER)})
+    check_rings(workers)
+    run_stage(moves, workers)
+
+    assert outcome(moves) == {FAR_DRIVER: ("backed_out", f"backed_out_{check}"), **kept(moves, FAR_DRIVER)}
+    assert workers.backed_out == [(FAR_DRIVER, "capture/D")]
+    assert workers.asked_fanin, "the stage never looked beyond the neighbours of the failing path"
+
+
+@pytest.mark.parametrize("culprit", ["u_and", "u_side", "u_side_driver"])
+def test_path_and_neighbours_are_blamed_before_the_side_input_fanin(culprit):
+    moves = [swap(FAR_DRIVER, 2.5), swap(culprit, 0.4)] + others(3)
+    workers = Workers({"capture/D": failure("setup", culprit)})
+    check_rings(workers)
+    run_stage(moves, workers)
+
+    assert outcome(moves) == {culprit: ("backed_out", "backed_out_setup"), **kept(moves, culprit)}
+    assert workers.backed_out == [(culprit, "capture/D")]
+
+
+def test_side_input_fanin_is_blamed_before_the_nearest_move():
+    far = downsize(FAR_DRIVER, 0.4, ["side_a", "far_in"])
+    nearby = downsize("u_near", 2.5, ["near_a", "near_y"])
+    moves = [far, nearby] + [downsize(f"u{index}", 2.0 + index, [f"n{index}a", f"n{index}y"]) for index in range(1, 4)]
+    workers = Workers({"capture/D": failure("setup", FAR_DRIVER)})
+    workers.places = {"capture": (10.0, 10.0), "launch": (4.0, 10.0), FAR_DRIVER: (40.0, 10.0),
+                      "u_near": (11.0, 10.0)}
+    check_rings(workers)
+    run_stage(moves, workers, name="physical")
+
+    assert outcome(moves) == {FAR_DRIVER: ("backed_out", "backed_out_setup"), **kept(moves, FAR_DRIVER)}
+
+
+def test_slower_half_is_backed_out_when_the_culprit_lies_in_neither_ring():
+    moves = others(6)
+    workers = Workers({"capture/D": failure("setup", "u5")})
+    check_rings(workers)
+    run_stage(moves, workers)
+
+    assert workers.asked_fanin, "the stage fell back without looking beside the side input's driver"
+    slower = ("u4", "u5", "u6")
+    assert outcome(moves) == {**{name: ("backed_out", "backed_out_setup") for name in slower},
+                              **kept(moves, *slower)}
+    assert sorted(name for name, _ in workers.backed_out) == list(slower)
 
 
 # Reduced block
@@ -358,6 +449,88 @@ def test_neighbours_hold_the_drivers_of_side_inputs(tmp_path):
         assert not missing, f"{len(missing)} cells on the path's own nets are not neighbours, such as {missing[:3]}"
         assert len(neighbours) < len(instances) / 10, \
             f"{len(neighbours)} neighbours of {len(instances)} instances, as if a power or ground net were let through"
+    finally:
+        session.close()
+    progress(f"block test took {time.monotonic() - started:.0f} s")
+
+
+# Side input fan-in on the reduced block
+
+
+def combinational(session, instance):
+    master = session.library.masters.get(session.design.instances[instance].master)
+    if master is None or master.is_sequential or master.is_clock_gate:
+        return None
+    return master
+
+
+def input_drivers(session, instances, owner):
+    """Input pins of a combinational cell, each with the cell that drives its net."""
+    instance = instances.get(owner)
+    master = combinational(session, instance) if instance else None
+    if master is None:
+        return
+    for name, pin_info in sorted(master.pins.items()):
+        net = session.connectivity.pins[instance].get(name)
+        if pin_info.direction != "input" or net not in session.design.nets:
+            continue
+        driver = plain(session.design.nets[net].driver).rpartition("/")[0]
+        if driver and driver != owner:
+            yield f"{owner}/{name}", driver
+
+
+def fed_side_input(session, instances, path, neighbours):
+    """A side input of a combinational path cell whose combinational driver has an input net driven by a cell
+    outside the path's neighbours."""
+    on_path = set(path)
+    cells = dict.fromkeys(pin.rpartition("/")[0] for pin in path)
+    for owner in cells:
+        for pin, driver in input_drivers(session, instances, owner):
+            if pin in on_path or driver in cells:
+                continue
+            for driver_pin, far in input_drivers(session, instances, driver):
+                if far not in neighbours:
+                    return pin, driver_pin, far
+    return None
+
+
+@pytest.mark.block
+def test_side_input_fanin_holds_the_cells_that_feed_a_side_input_driver(tmp_path):
+    started = time.monotonic()
+    session = Session(one_mode(tmp_path), tmp_path / "session", Progress())
+    try:
+        session.start()
+        scenario = session.scenarios[0].name
+        endpoints = session.measure()[scenario].endpoints
+        instances = {plain(name): name for name in session.design.instances}
+        progress(f"{scenario}: {len(endpoints)} endpoints, {len(instances)} instances after "
+                 f"{time.monotonic() - started:.0f} s")
+
+        # Find a worst path with a fed side input
+        found = None
+        registers = capture_registers(session, endpoints)[:SIDE_INPUT_ENDPOINTS]
+        for setup, endpoint, _, _ in registers:
+            pins = session.path_pins(scenario, endpoint, "max")
+            path = [plain(pin) for pin in pins]
+            neighbours = set(session.neighbours(pins))
+            found = fed_side_input(session, instances, path, neighbours)
+            progress(f"{endpoint} ({setup:.2f} ps): {len(set(path))} pins, {len(neighbours)} neighbours, "
+                     f"fed side input {' <- '.join(found) if found else 'none'}")
+            if found:
+                break
+        assert found, f"none of the {len(registers)} worst register paths in {scenario} has a side input " \
+                      "whose driver is fed from outside the path's neighbours"
+
+        # Check the fan-in
+        side_pin, driver_pin, far = found
+        fanin = set(session.side_input_fanin(pins))
+        progress(f"{len(fanin)} cells in the side input fan-in, {far} feeds {driver_pin}, which drives {side_pin}")
+        assert far in fanin, f"{far} feeds {driver_pin}, the driver of the side input {side_pin}, but is not " \
+                             "in the side input fan-in"
+        both = sorted(fanin & neighbours)
+        assert not both, f"{len(both)} neighbours are also in the side input fan-in, such as {both[:3]}"
+        assert len(fanin) < len(instances) / 10, \
+            f"{len(fanin)} cells in the fan-in of {len(instances)} instances, as if a power or ground net were let through"
     finally:
         session.close()
     progress(f"block test took {time.monotonic() - started:.0f} s")

@@ -55,6 +55,9 @@ class Workers:
     def neighbours(self, pins):
         return []
 
+    def side_input_fanin(self, pins):
+        return []
+
     def nearest(self, pins, live):
         return []
 

@@ -86,6 +86,9 @@ class Workers:
     def neighbours(self, pins):
         return []
 
+    def side_input_fanin(self, pins):
+        return []
+
     def record_back_out(self, candidate, violation):
         self.backed_out.append(candidate.instance)
 
