@@ -31,7 +31,7 @@ Work that later changes the architecture is reviewed in the same way.
      - ``test_library.py`` on the kit's LEFs: the two pairs never share a group. Image pipeline pass
        with sign-off routing and lvs clean.
      - unit test passes; reduced block's Vt-only result passes drc and lvs (run 2026-12-20-imgpipe_mini);
-       the full-size result with 6,246 swaps passes routing, drc and lvs (run 2026-12-21-imgpipe-pass-975)
+       the full-size result with 7,156 swaps passes routing, drc and lvs (run 2026-12-21-imgpipe-pass-975)
    * - R2
      - The Vt-only fallback kept swaps chosen on post-physical timing. An endpoint gains 15 ps from a
        removed buffer, swaps spend 22 ps of it, the physical stage is dropped, and the endpoint ends
@@ -120,8 +120,9 @@ Work that later changes the architecture is reviewed in the same way.
      - Workers stay up and re-read the SPEF, and only one set is alive at a time. The budget holds two
        verify rounds and the Vt stage.
      - Image pipeline pass, with the time of each step and the peak memory.
-     - recorded on both sizes; full size: 13.5 min of the tool's own time against 30, 3.3 GB for the
-       tool and 8.0 GB for six workers, 14.9 GB for a route check (run 2026-12-21-imgpipe-pass-975)
+     - recorded on both sizes; full size: 13.5 to 15.7 min of the tool's own time against 30, 3.3 GB
+       for the tool and 8.0 GB for six workers, 14.9 GB for a route check (run
+       2026-12-21-imgpipe-pass-975)
    * - R11
      - The result had no GDS, and sign-off's drc and lvs could not pass.
      - moderate
@@ -137,7 +138,7 @@ Work that later changes the architecture is reviewed in the same way.
        buffers before macro pins go only with hold room at every corner. The report gives the
        leakage saved by each kind of move.
      - Image pipeline pass: the leakage saved by each kind of move.
-     - recorded on both sizes; full size: Vt swaps 82,180.7 nW, buffer removals 326.8 nW, downsizes
+     - recorded on both sizes; full size: Vt swaps 84,307.6 nW, buffer removals 326.8 nW, downsizes
        none (run 2026-12-21-imgpipe-pass-975)
    * - R13
      - At 65% the platform's 10 um halo around 12 SRAMs takes 21,100 um2, more than the whole core,

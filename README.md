@@ -78,7 +78,7 @@ Figures name the run that made them; `runs/` holds the records.
 | tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0005 ps on both, and every violation count equal (run 2026-12-21-imgpipe-pass-975) |
 | tool: physical stage | cropped ECO route with special wiring first, retry with FIXED neighbours (run 2026-12-21-eco-window); full size: 4 buffer removals routed clean, 61,139 held nets unchanged, and the stage stood after extraction (run 2026-12-21-imgpipe-pass-975) |
 | reduced block, Vt-only pass judged by sign-off | all four bars pass: typical leakage 12,317.1 -> 5,712.9 nW, -53.6% (run 2026-12-20-imgpipe_mini); in CI from a fresh clone at commit 6379fcf, 12,833.3 -> 6,196.5 nW, -51.7% |
-| full-size pass judged by sign-off | all four bars pass on the frozen 975 ps start: typical leakage 105,548.2 -> 47,036.5 nW, -55.4%, WNS and TNS no worse anywhere, no new violation, wirelength -20.4 um against a noise limit of +0.4 um, equiv and frozen pass; the result fails only the start's clocks check; 13.5 minutes of the tool's own time, reroutes aside (run 2026-12-21-imgpipe-pass-975, passes 3 and 4, tool at commit 6379fcf; pass 4 took its guard from the noise run on the 50 nets of `legrandite check`). The earlier pass on the 890 ps start is superseded (run 2026-12-21-imgpipe-pass) |
+| full-size pass judged by sign-off | all four bars pass on the frozen 975 ps start: typical leakage 105,548.2 -> 45,245.3 nW, -57.1%, WNS and TNS no worse anywhere, no new violation, wirelength -20.4 um against a noise limit of +0.4 um, equiv and frozen pass; the result fails only the start's clocks check; 15.7 minutes of the tool's own time, reroutes aside, with CI beside it (run 2026-12-21-imgpipe-pass-975, pass 5, tool at commit f33e268, guard 6.950 ps from the noise run on the 50 nets of `legrandite check`). Passes 1 to 4 on the same start gave -39.4% to -55.4%, and the earlier pass on the 890 ps start is superseded (run 2026-12-21-imgpipe-pass) |
 | planted faults | 8 live rows caught, 2 marked gone (tests/faults/faults.tsv) |
 
 ## Known issues
@@ -112,11 +112,12 @@ Figures name the run that made them; `runs/` holds the records.
    clock tree running beside it: the reduced block's flow took 9.2 minutes with the bench (2.0) beside
    it, and then the block tests, the ECO route test, the CI pass with its sign-off runs and the faults
    took 6.1 minutes side by side. At commit 6379fcf it took 15.2 minutes (912 s) beside a full-size
-   pass. An earlier fresh clone took 29 minutes beside the full-size detailed
+   pass, and at commit c3872c6 17.5 minutes (1,049 s) beside another. An earlier fresh clone took 29 minutes beside the full-size detailed
    routing, over the 20-minute aim. `make -j` is not used: under it the flow's own Makefile stops with
    "No rule to make target 2_1_floorplan.sdc".
-6. The Vt stage's time depends on how often it backs out. On the 975 ps start it took 455 s (7.6
-   minutes, budget 10) and the pass 13.5 minutes of the tool's own time, reroutes aside (budget 30),
+6. The Vt stage's time depends on how often it backs out and on the load beside it. On the 975 ps
+   start it took 455 s (7.6 minutes, budget 10) and the pass 13.5 minutes of the tool's own time,
+   reroutes aside (budget 30), in pass 3, and 8.8 and 15.7 minutes in pass 5 with a CI run beside it,
    where the first pass, which backed out far more, took 10.3 and 17.1 minutes (run
    2026-12-21-imgpipe-pass-975). On the 890 ps start, whose worst slack was negative, the Vt stage
    took 41 minutes (run 2026-12-21-imgpipe-pass). Each back-out round re-times every scenario, and a true-up
@@ -188,14 +189,18 @@ Figures name the run that made them; `runs/` holds the records.
     endpoints near it. CI therefore covers the physical stage with the block test that plants a failed
     route (a physical guard of 1.5 ps and a reach of 0.5 um), and its own pass runs the Vt stage
     alone.
-26. The Vt stage still backs out swaps that it cannot charge to a cause. When no swap of a batch lies
-    on a failing endpoint's path, on its launch or capture clock path or on a net of a cell of it, a
-    round backs out the slower half of the batch. The first pass on the 975 ps start did so for 6,018
-    of its 8,791 back-outs, because the blame read neither the capture clock path (six flip-flops
-    swapped on the worst endpoint's capture leaf net took 1.58 ps from it) nor side inputs. With both
-    read, the third pass backed out 3,883 and kept 6,246 swaps, and one halving of 937 swaps remained,
-    at an endpoint 0.2 ps under its floor whose cause was not traced (run 2026-12-21-imgpipe-pass-975).
-27. Downsizing made no move at full size. Of the downsizes that touch only the net set's 50 nets, 17
-    reach an endpoint within the guard of its bar (`near_bar`) and 13 share a net with another move
+26. The Vt stage can still back out swaps that it cannot charge to a cause. When no swap of a batch lies
+    on a failing endpoint's path, on its launch or capture clock path, on a net of a cell of it or on
+    a net of the driver of one of its side inputs, a round backs out the slower half of the batch.
+    The first pass on the 975 ps start did so for 6,018 of its 8,791 back-outs, because the blame read
+    neither the capture clock path (six flip-flops swapped on the worst endpoint's capture leaf net
+    took 1.58 ps from it) nor side inputs. With both read, the third pass kept 6,246 swaps and one
+    halving of 937 remained. It was traced to a buffer two cells off the path, whose slower output
+    slew reached the path through a side input (0.31 ps). With the drivers of side inputs read as
+    well, the fifth pass halved no batch and kept 7,156 swaps (run 2026-12-21-imgpipe-pass-975). A
+    cause further from the path, such as a slew that travels three cells, would still end in a
+    halving.
+27. Downsizing made no move at full size. Of the downsizes that touch only the net set's 50 nets, 18
+    reach an endpoint within the guard of its bar (`near_bar`) and 12 share a net with another move
     (`shared_net`), and 107 downsizes of cells with a clock pin are refused as `clock_pin` (run
-    2026-12-21-imgpipe-pass-975, pass 3). The physical stage saved 326.8 nW with 4 buffer removals.
+    2026-12-21-imgpipe-pass-975, pass 5). The physical stage saved 326.8 nW with 4 buffer removals.

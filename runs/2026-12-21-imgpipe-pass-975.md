@@ -1,12 +1,13 @@
 # Image pipeline at full size: whole passes on the 975 ps start
 
-Four passes of the tool, both stages, on the frozen start recorded in `2026-12-21-imgpipe-start-975.md`.
+Five passes of the tool, both stages, on the frozen start recorded in `2026-12-21-imgpipe-start-975.md`.
 The first, with the tool at commit 628c709, showed that the Vt stage backed out most of its swaps
 without a cause. The second (commit ed22db0) and the third (commit 6379fcf) read more of a failing
 path before giving up on a cause. The fourth followed the specification's procedure in full, with the
-guard of a noise run on `legrandite check`'s nets, and gave exactly the third's netlist. Passes 3 and
-4 give the block's figures. Each pass was judged by sign-off in a fresh process, and all four bars
-pass on each. The start was first rebuilt from RTL into
+guard of a noise run on `legrandite check`'s nets, and gave exactly the third's netlist. The fifth
+(commit f33e268) followed the same procedure after the third pass's last halving was traced to a
+swapped buffer that feeds the driver of a side input, and gives the block's figures. Each pass was
+judged by sign-off in a fresh process, and all four bars pass on each. The start was first rebuilt from RTL into
 an empty build tree on a new 15-core machine (`make imgpipe-start NUM_CORES=15`, 59.6 minutes: global
 route 22.6, detailed route 20.6 at 21.3 GB). It came out identical to the recorded start, with the same
 repair logs, 516,847 vias and the same start slacks.
@@ -17,6 +18,7 @@ repair logs, 516,847 vias and the same start slacks.
 | 2 | ed22db0 | 5,203 | 6,050 | 105,548.2 -> 53,179.5 | -49.6% | 12.1 min |
 | 3 | 6379fcf | 6,246 | 3,883 | 105,548.2 -> 47,036.5 | -55.4% | 13.5 min |
 | 4 | 6379fcf, guard 6.950 ps from the noise run | 6,246 | 3,883 | 105,548.2 -> 47,036.5 | -55.4% | 15.1 min |
+| 5 | f33e268, guard 6.950 ps from the noise run | 7,156 | 2,953 | 105,548.2 -> 45,245.3 | -57.1% | 15.7 min |
 
 The chain ran the steps of the specification's "Running a block", with the physical guard given on
 the command line so that the pass did not wait for a noise run, and the noise run on the pass's own
@@ -247,9 +249,99 @@ logic              pass  equiv and frozen pass; cells_added 0 (= 0), cells_moved
 verdict PASS: leakage pass, timing pass, layout pass, logic pass
 ```
 
+## Pass 5: the last halving traced
+
+Pass 3's one remaining halving backed out 937 swaps of its fifth batch against
+`gen_smooth.smooth/gen_lane[3].product_q[14]`, at 63.71 ps against a floor of 63.91 ps (the bar,
+62.91 ps, plus the 1 ps guard). The endpoint failed only after the batch's true-up, and no swap of
+the batch lay on its path or on a net of a cell of it. A probe loaded pass 3's result with its
+func/SS parasitics in one worker, swapped the 937 cells as the batch had (slack 64.04 -> 63.71 ps),
+and then tried them 64 at a time and one at a time. One swap accounts for the whole loss:
+
+```
+result slack 64.0434
+all 937 applied: 63.7106
+group of 64 from gen_smooth.smooth/place4907: loss 0.3133
+  gen_smooth.smooth/place5671 BUFx2_ASAP7_75t_L->BUFx2_ASAP7_75t_R: 0.3133
+```
+
+`place5671` drives `net5670`, which feeds the NOR2 `_29196_`, whose output is input A1 of the AOI22
+`_29218_` on the path. The path enters `_29218_` on A2. The slower buffer raised the slew at A1 from
+56.13 to 59.58 ps, the timer carried the worst input slew to the output (34.53 -> 35.62 ps at
+`_29218_/Y`), and the cells after it lost 0.31 ps. The buffer is two cells away from the path, so
+neither the path nor its neighbours named it.
+
+Commit f33e268 adds one more step to the blame: where neither the path nor the cells on the nets of
+its cells hold a move of the batch, the moves whose cells share a net with the driver of a side
+input are backed out, before the physical stage's nearest moves and before halving. Pass 5 ran with
+it, by the specification's procedure (`--noise build/imgpipe/noise/noise.txt`, guard 6.950 ps), with
+a CI run of the reduced block beside it for its first 17 minutes. Its physical stage made the same 4
+buffer removals and routed them the same way (11 nets, the same 12 in its net list). Its Vt stage
+halved no batch: the fifth batch backed out 11 swaps in the round where pass 3 had halved, and the
+stage kept 7,156 swaps (1,874 LVT to RVT, 1,574 SLVT to LVT, 3,708 SLVT to RVT) and backed 2,953 out.
+
+| move | applied | typical leakage saved (nW, Liberty's state average) |
+|---|---|---|
+| Vt swap | 7,156 | 84,307.6 |
+| buffer removal | 4 | 326.8 |
+| downsize | 0 | 0 |
+
+| scenario | setup WNS (ps) | setup TNS (ps) | hold WNS (ps) | setup, hold, slew, capacitance misses |
+|---|---|---|---|---|
+| func/SS | 62.91 -> 63.26 | 0 -> 0 | 21.40 -> 27.19 | 0 -> 0 each |
+| func/TT | 211.43 -> 212.15 | 0 -> 0 | 15.27 -> 16.82 | 0 -> 0 each |
+| func/FF | 281.83 -> 282.50 | 0 -> 0 | 5.98 -> 5.98 | 0 -> 0 each |
+| pixel/SS | 85.97 -> 87.23 | 0 -> 0 | 21.40 -> 27.19 | 0 -> 0 each |
+| pixel/TT | 211.43 -> 212.15 | 0 -> 0 | 15.27 -> 16.82 | 0 -> 0 each |
+| pixel/FF | 281.83 -> 282.50 | 0 -> 0 | 5.98 -> 5.98 | 0 -> 0 each |
+
+| step | time (s) |
+|---|---|
+| load (6 workers) | 96.7 |
+| start timing | 2.5 |
+| classification | 31.2 |
+| physical selection | 135.9 |
+| ECO route: patch 12, route 173, splice 28, check 217 | 430.0 |
+| extraction and re-timing | 65.6 |
+| Vt stage | 525.7 |
+| write | 86.4 |
+| total | 1,374.0 |
+
+The tool's own time, reroutes aside, was 944 s (15.7 minutes), and the Vt stage took 8.8 minutes;
+both are longer than pass 3's with CI beside it. Peak memory was 3.2 GB for the tool, 8.0 GB for
+the six workers together and 14.9 GB for the route check. The result's sign-off run passed 19 checks
+and failed clocks with the start's six items.
+
+The noise run on the pass's 12 rerouted nets (`make imgpipe-noise-pass`, 23.3 minutes beside the
+result's sign-off run) gave the same figures as for passes 1 to 4, so the guard of 6.950 ps stands and
+the wirelength limit is +0.408 um:
+
+```
+[physical] guard 4.581 ps, wirelength limit 0.408 um (0.0002%), 1396.3 s; see .../noise-pass/noise.txt
+```
+
+The bars (`make imgpipe-judge NOISE_REPORT=build/imgpipe/noise-pass/noise.txt`):
+
+```
+leakage            pass  at TT: 105548.2 -> 45245.3 nW, -57.1% (needs -15% or less, macros by the configuration's library); by Liberty's state average, for information: SS 963871.1 -> 454763.8 nW, -52.8%, FF 91990.2 -> 37742.5 nW, -59.0%
+timing/setup       pass  WNS/TNS ps: func/FF 281.8/0.0 -> 282.5/0.0, func/SS 62.9/0.0 -> 63.3/0.0, func/TT 211.4/0.0 -> 212.1/0.0, pixel/FF 281.8/0.0 -> 282.5/0.0, pixel/SS 86.0/0.0 -> 87.2/0.0, pixel/TT 211.4/0.0 -> 212.1/0.0
+timing/hold        pass  endpoints that miss: func/FF 0 -> 0, func/SS 0 -> 0, func/TT 0 -> 0, pixel/FF 0 -> 0, pixel/SS 0 -> 0, pixel/TT 0 -> 0
+timing/slew_cap    pass  pins over: slew func/FF 0 -> 0, capacitance func/FF 0 -> 0, slew func/SS 0 -> 0, ...
+layout/placement   pass  result's placement check pass
+layout/routing     pass  markers 0 -> 0, 0 without a match at the start (router_violations 0 -> 0)
+layout/deck        pass  markers 13350 -> 13350, 0 without a match at the start (drc_violations 0 -> 0, drc_stock_markers 13350 -> 13350); lvs pass
+layout/wirelength  pass  239242.8 -> 239222.4 um, growth -20.4 um (at most 0.4, noise +0.4)
+logic              pass  equiv and frozen pass; cells_added 0 (= 0), cells_moved 0 (= 0), cells_removed 4 (= 4), cells_resized 7156 (= 7156), nets_rerouted 11 (<= 12)
+verdict PASS: leakage pass, timing pass, layout pass, logic pass
+```
+
+All four bars pass. Standard-cell leakage at TT falls from 105,548.2 to 45,245.3 nW (-57.1%,
+sign-off's figure), 1,791.2 nW below pass 3's result.
+
 ## Not done
 
-Bench, coverage, mutants, gatesim, rtl and ir were not run on the results. The remaining halving in pass 3
-was not traced. Downsizing made no move: of the downsizes that touch only the net set's nets, 17 reach
-an endpoint within the guard of its bar (`near_bar`) and 13 share a net with another move
-(`shared_net`), and 107 others were excluded as `clock_pin` before the net set was applied.
+Bench, coverage, mutants, gatesim, rtl and ir were not run on the results. Downsizing made no move. In
+pass 5, of the downsizes that touch only the net set's nets, 18 reach an endpoint within the guard of
+its bar (`near_bar`) and 12 share a net with another move (`shared_net`), and 107 others were
+excluded as `clock_pin` before the net set was applied (pass 3: 17, 13 and 107). The probe that traced
+pass 3's halving timed one scenario (func/SS) only.
