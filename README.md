@@ -112,7 +112,8 @@ Figures name the run that made them; `runs/` holds the records.
    clock tree running beside it: the reduced block's flow took 9.2 minutes with the bench (2.0) beside
    it, and then the block tests, the ECO route test, the CI pass with its sign-off runs and the faults
    took 6.1 minutes side by side. At commit 6379fcf it took 15.2 minutes (912 s) beside a full-size
-   pass, and at commit c3872c6 17.5 minutes (1,049 s) beside another. An earlier fresh clone took 29 minutes beside the full-size detailed
+   pass, at commit c3872c6 17.5 minutes (1,049 s) beside another, and at commit f827896 14.2 minutes
+   (854 s) with nothing beside it. An earlier fresh clone took 29 minutes beside the full-size detailed
    routing, over the 20-minute aim. `make -j` is not used: under it the flow's own Makefile stops with
    "No rule to make target 2_1_floorplan.sdc".
 6. The Vt stage's time depends on how often it backs out and on the load beside it. On the 975 ps
