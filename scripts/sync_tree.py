@@ -42,10 +42,11 @@ def invalidate(changed: list, results: Path) -> None:
         top = relative.parts[0]
         if top == "flow" and relative.suffix == ".mk" and relative.stem not in (block, "common"):
             continue
-        # the block's settings hold the periods, which synthesis writes into its SDC
-        if top == "rtl" or relative.name == "synth.tcl" or (top == "flow" and relative.suffix == ".mk"):
+        # synthesis copies the flow's SDC, and the step after it reads that copy with the periods
+        flow_sdc = relative in (Path("sdc/func.sdc"), Path("sdc/periods.tcl"))
+        if top == "rtl" or relative.name == "synth.tcl" or (top == "flow" and relative.suffix == ".mk") or flow_sdc:
             stage = 1
-        elif top == "flow" or relative == Path("sdc/func.sdc"):
+        elif top == "flow":
             stage = 2
         else:
             continue

@@ -11,12 +11,10 @@ gds = "build/imgpipe/start/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["tests/cases/imgpipe/sdc/func.sdc"]
-vars = { CORE_PS = "975", PIXEL_PS = "1015", BUS_PS = "750" }
 
 [[mode]]
 name = "pixel"
 sdc = ["tests/cases/imgpipe/sdc/pixel.sdc"]
-vars = { PIXEL_PS = "1015", BUS_PS = "750" }
 
 [[macro]]
 name = "fakeram7_256x32"

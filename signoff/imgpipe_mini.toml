@@ -11,12 +11,10 @@ gds = "build/imgpipe_mini/start/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["tests/cases/imgpipe/sdc/func.sdc"]
-vars = { CORE_PS = "440", PIXEL_PS = "480", BUS_PS = "520" }
 
 [[mode]]
 name = "pixel"
 sdc = ["tests/cases/imgpipe/sdc/pixel.sdc"]
-vars = { PIXEL_PS = "480", BUS_PS = "520" }
 
 [[macro]]
 name = "fakeram7_256x32"

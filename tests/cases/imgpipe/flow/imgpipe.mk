@@ -3,10 +3,14 @@
 export DESIGN_NAME = imgpipe
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
-export CORE_PS ?= 975
-export PIXEL_PS ?= 1015
-export BUS_PS ?= 750
 export SETUP_SLACK_MARGIN = 65
 
 export DIE_AREA = 0 0 76.68 274.32
 export CORE_AREA = 2.16 2.16 74.52 272.16
+
+# clock tree
+# The core clock's ungated registers form a tree of 30 sinks, 25 near the FIFO and 5 (out_sof, out_valid
+# and the APPLY synchroniser) 115 um away near the ports. Split by sink count alone, the tree hung those
+# five on a leaf buffer beside the others, which broke sign-off's clock slew and port skew limits. A
+# looser balance lets the split follow the sinks' places, so the five get a leaf buffer of their own.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clustering_unbalance_ratio 0.9

@@ -6,4 +6,10 @@ proc dfflibmap {args} {
   yosys dfflibmap {*}$args
 }
 
+# name the clock select's output gate after its output, so that mode pixel's constraints can name it
+proc splitnets {args} {
+  yosys splitnets {*}$args
+  yosys rename -wire -suffix _mux clock_mux
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl

@@ -2,10 +2,10 @@
 
 source /opt/signoff/sdc.tcl
 
-# clocks
-set core_period $::env(CORE_PS)
-set pixel_period $::env(PIXEL_PS)
-set bus_period $::env(BUS_PS)
+# clocks, with each block's periods from periods.tcl beside this file; the flow reads a copy elsewhere
+set sdc_dir [expr {[info exists ::env(IMGPIPE_SDC)] ? [file dirname $::env(IMGPIPE_SDC)] : [file dirname [info script]]}]
+source [file join $sdc_dir periods.tcl]
+lassign [dict get $periods [current_design]] core_period pixel_period bus_period
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name pixel_clk -period $pixel_period [get_ports pixel_clk]
 create_clock -name bus_clk -period $bus_period [get_ports bus_clk]

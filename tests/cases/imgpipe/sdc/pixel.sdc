@@ -2,14 +2,15 @@
 
 source /opt/signoff/sdc.tcl
 
-# clocks
-set pixel_period $::env(PIXEL_PS)
-set bus_period $::env(BUS_PS)
+# clocks, with each block's periods from periods.tcl beside this file
+set sdc_dir [expr {[info exists ::env(IMGPIPE_SDC)] ? [file dirname $::env(IMGPIPE_SDC)] : [file dirname [info script]]}]
+source [file join $sdc_dir periods.tcl]
+lassign [dict get $periods [current_design]] core_period pixel_period bus_period
 create_clock -name pixel_clk -period $pixel_period [get_ports pixel_clk]
-# The core's registers run from pixel_clk through the clock select gate (cell _4_ of core_clock, as
-# synthesis names it), at the end of a tree of their own. A clock of their own keeps their port
-# budgets and their crossings apart from the pixel domain, whose registers are clocked far earlier.
-create_generated_clock -name core_gclk -source [get_ports pixel_clk] -combinational [get_pins *core_clock/_4_/Y]
+# The core's registers run from pixel_clk through the clock select gate, at the end of a tree of their
+# own. A clock of their own keeps their port budgets and their crossings apart from the pixel domain,
+# whose registers are clocked far earlier. Synthesis names the gate after its output (flow/synth.tcl).
+create_generated_clock -name core_gclk -source [get_ports pixel_clk] -combinational [get_pins *core_clock/clk_out_mux/Y]
 create_clock -name bus_clk -period $bus_period [get_ports bus_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
