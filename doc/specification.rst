@@ -8,9 +8,9 @@ least as good as those of the start.
 
 The tool makes two kinds of move. A Vt swap replaces a cell's master by another member of its Vt group,
 which has the same outline and the same pin shapes and changes no wire. A physical move either downsizes
-a cell or removes a buffer, and both need an ECO route. A pass makes the physical moves first and
-verifies them on extracted wiring. It then makes the Vt swaps on the parasitics of the wiring that is
-finally written.
+a cell or removes a buffer, and both need an ECO route. A pass makes the physical moves first, in routed
+rounds that each take their moves from one region of the die and are verified on extracted wiring. It
+then makes the Vt swaps on the parasitics of the wiring that is finally written.
 
 The tool is the Python package ``legrandite``, which drives OpenROAD. Python makes every decision. One
 OpenROAD worker for each mode and corner does the timing, and separate OpenROAD sessions edit,
@@ -56,6 +56,12 @@ Inputs and outputs
    * - rerouted nets
      - ``rerouted_nets.txt``
      - one net name a line: every net whose wiring the pass changed or deleted
+   * - rounds
+     - ``rounds.tsv``, ``rounds/N/``
+     - one row for each round of the physical stage, and the files of each verified round
+   * - largest round
+     - ``largest_round_nets.txt``
+     - the rerouted nets of the verified round that rerouted the most nets, for the guard's check
 
 Every output is written under ``--out``. The tool never writes into an input folder, and ``--out``
 must not be one.
@@ -102,8 +108,11 @@ environment variables (``$FLOW_HOME``) are expanded. An unknown key is an error.
    noise_report = ""                   # a report of 'legrandite noise', read for noise_ps and the wirelength limit
    noise_radius_um = 10.0              # how far a touched net reaches endpoints
    batch_nets = 200                    # touched nets in one physical batch
-   rerouted_nets = 200                 # touched nets in the whole physical stage
-   net_set = ""                        # the noise run's net list; physical moves touch no other net
+   round_nets = 50                     # touched nets in one routed round
+   regions = 8                         # strips of the die; a round takes its moves from one of them
+   reroute_minutes = 60.0              # ECO routes, route checks and retries of the physical stage
+   physical_minutes = 12.0             # the tool's own time in the physical stage, routes aside
+   hold_buffers = ["hold*"]            # names that the flow's hold repair gives its buffers
    batch_cells = 2000                  # cells in one Vt batch
    physical = true                     # false: the Vt stage alone
    workers = 0                         # 0: one per mode and corner
@@ -301,26 +310,33 @@ The pass
    estimated from the Liberty tables at the pin's present slew and load, and set against the worst
    slack through the cell over all scenarios.
 
-3. Select the physical moves. Downsizes and buffer removals are chosen greedily, highest score first,
-   in batches of at most ``batch_nets`` touched nets, against the physical floors, until the stage
-   touches ``rerouted_nets`` nets in all. Where ``net_set`` names the noise run's net list, a move
-   that would touch any other net is left alone, so that the stage reroutes only nets whose noise was
-   measured. Replayed lines are the list's own moves and are held to neither. A buffer is removed
-   for the leakage that it saves and for the setup slack that it frees for later Vt swaps. A hold
-   buffer in front of a macro pin is removed only where hold has room at every corner. Each batch is
-   applied in the workers and re-timed. The largest contributors on every failing path are backed
-   out, and the batch is re-timed until it passes. A failing path is the worst path to the failing
-   endpoint with its launch clock path, together with its capture clock path, because a swapped
-   register on a clock leaf net changes the clock arrival of every register on that net. Where no move
-   of the batch lies on the failing path, the moves whose cells share a net with a cell on it are
-   backed out (the timer takes the worst slew of all inputs at a cell's output, so the driver of a
-   side input counts), then the moves whose cells share a net with a driver of such a side input,
-   because a slower input slew at that driver reaches the path in the same way. After these, in the
-   physical stage, the moves whose nets lie nearest to it are backed out, and where there are none
-   either, the slower half of the batch.
+3. Select a round. The physical stage runs in routed rounds over every physical candidate of the
+   block. The die is cut across its longer side into ``regions`` strips of equal size, and a candidate
+   belongs to the strip that holds the centre of its instance. Each round takes its moves from the
+   strip whose untried candidates would save the most typical leakage, because the router's time
+   follows the area of the windows that it opens. On the image pipeline, 4 removals in a window of 6%
+   of the die routed in about 3 minutes, and 50 nets spread over 42% of it took about 18.
 
-4. Route. Unchanged cells keep their places. A downsized cell keeps its origin, and a removed buffer
-   leaves its sites free of filler until the stage is verified, so that a back-out can put the buffer
+   Inside the strip, downsizes and buffer removals are chosen greedily, highest score first, in
+   batches of at most ``batch_nets`` touched nets, against the physical floors, until the round touches
+   ``round_nets`` nets. A buffer is removed for the leakage that it saves and for the setup slack that
+   it frees for later Vt swaps. Hold buffers that the flow's repair inserted on estimated wires
+   (instances whose names match ``hold_buffers``) are candidates like any other buffer, and one in front
+   of a macro pin is removed only where hold has room at every corner. Each batch is applied in the
+   workers and re-timed. The largest contributors on every failing path are backed out, and the batch
+   is re-timed until it passes. A failing path is the worst path to the failing endpoint with its launch
+   clock path, together with its capture clock path, because a swapped register on a clock leaf net
+   changes the clock arrival of every register on that net. Where no move of the batch lies on the
+   failing path, the moves whose cells share a net with a cell on it are backed out (the timer takes the
+   worst slew of all inputs at a cell's output, so the driver of a side input counts), then the moves
+   whose cells share a net with a driver of such a side input, because a slower input slew at that
+   driver reaches the path in the same way. After these, the moves whose nets lie nearest to it are
+   backed out, and where there are none either, the slower half of the batch. Every round is chosen on
+   the parasitics of the last verified round, or of the start before the first.
+
+4. Route the round. The round is routed from the database of the last verified round, or from the
+   start. Unchanged cells keep their places. A downsized cell keeps its origin, and a removed buffer
+   leaves its sites free of filler until the round is verified, so that a back-out can put the buffer
    back. The changed nets are routed in a scratch session from the DEF, in which every other net is
    held as special wiring, and the new wiring is spliced into the database. The scratch session is
    cropped to windows around the changed nets' global-route guides, widened by 3 um and snapped to
@@ -332,17 +348,30 @@ The pass
 5. Check the route. The router's checker and an open check run, and the wiring of every dont_touch and
    clock net is compared with the start. A marker, an open, a router error or a changed held net is a
    failed route. After a failed route the named nets are destroyed and routed once more, and a second
-   failure drops the physical stage. The router does not check corner spacing against special
-   wiring, so a first route can leave a corner-spacing marker beside a held net. On the second route,
-   every held net with a wire corner within 1 um of a named net's guides is therefore held as FIXED
-   wiring, which the router checks in full. FIXED wiring makes each of the router's passes several
-   times slower, which is why the first route does without it.
+   failure drops the round. The router does not check corner spacing against special wiring, so a
+   first route can leave a corner-spacing marker beside a held net. On the second route, every held
+   net with a wire corner within 1 um of a named net's guides is therefore held as FIXED wiring, which
+   the router checks in full. FIXED wiring makes each of the router's passes several times slower,
+   which is why the first route does without it.
 
-6. Verify. The database and the DEF are written first, because extraction drops the router's patches.
-   Every corner is extracted and the workers re-time against the verification floors. Each physical
-   move on a failing path is backed out, which takes one more route and route check. If the stage
-   still fails, it is dropped, the database returns to the start and the workers re-read the start's
-   SPEF.
+6. Verify the round. The database and the DEF are written first, because extraction drops the router's
+   patches. Every corner is extracted and the workers re-time against the verification floors, which
+   hold every endpoint of every scenario, hold at the fast corner included. Each physical move on a
+   failing path is backed out, which takes one more route and route check. If the round still fails,
+   it is dropped. Its moves are backed out with the reason ``round_dropped``, the workers undo them and
+   re-read the SPEFs of the last verified round, and the next round routes from that round's database.
+
+   A verified round writes ``rounds/N/`` under ``--out``: ``round.odb``, ``round.def``, ``round.v``, one
+   SPEF for each corner, ``changes.tcl`` (the whole list up to this round) and ``rerouted_nets.txt``
+   (the nets that this round changed or deleted). A dropped round restores both the database and the
+   workers from these files, and a stopped pass leaves them behind.
+
+   The stage ends when a round selects nothing, or when the next round would not fit in what is left
+   of either budget. ``reroute_minutes`` holds the ECO routes, route checks and retries of the stage,
+   and ``physical_minutes`` the tool's own time in it (selection, extraction and re-timing). The next
+   round is expected to cost as much as the dearest round so far, and the first as much as a quarter of
+   each budget, so the defaults give at most four rounds. Candidates that no round tried are reported
+   as ``not_reached``. Each round gives one row of ``rounds.tsv``.
 
 7. Swap Vt. On the parasitics of the wiring that now stands, cells are swapped inside their Vt groups
    in batches of at most ``batch_cells``, highest score first, against the Vt floors. A cell whose
@@ -358,9 +387,9 @@ The pass
    names is always swapped in place and never made again, so that the constraints on it keep their
    object.
 
-8. Write the change list, ``result.odb``, ``result.def``, ``result.v``, the report and
-   ``rerouted_nets.txt``. The change list and a database are also written as each stage ends, so a
-   stopped pass leaves its last verified state. The workers are then closed, and a fresh set times
+8. Write the change list, ``result.odb``, ``result.def``, ``result.v``, the report, ``rounds.tsv``,
+   ``rerouted_nets.txt`` and ``largest_round_nets.txt``. The change list and a database are also
+   written as each round and each stage ends, so a stopped pass leaves its last verified state. The workers are then closed, and a fresh set times
    ``result.odb`` with the parasitics that stand. The end figures in ``summary.txt`` and the verdict
    against the final floors come from that fresh timing, because the sign-off SDC helper chooses the
    reference registers of the port budgets when a session reads the SDC. An edited session keeps the
@@ -368,8 +397,8 @@ The pass
    path of that clock a little (0.09 ps was seen on the reduced block). Where the two timings differ
    by more than 0.001 ps, the summary notes the largest difference.
 
-Because every Vt swap is chosen on the wiring that is finally written, a dropped physical stage leaves
-behind no swap that was timed against moves that were taken out. With ``physical = false`` or
+Because every Vt swap is chosen on the wiring that is finally written, a dropped round leaves behind
+no swap that was timed against moves that were taken out. With ``physical = false`` or
 ``--no-route``, steps 3 to 6 are skipped and the Vt stage runs on the start's wiring.
 
 Change list
@@ -383,11 +412,13 @@ first lines record the start database and its SHA-256. Moves are written in the 
    # legrandite change list
    # start build/imgpipe/start/6_final.odb sha256 3f2a...
    swap_master u_core/u_smooth/_1234_ -from NAND2x1_ASAP7_75t_SL -to NAND2x1_ASAP7_75t_R -nets {A n1 B n2 Y n3} -stage vt
-   swap_master u_core/_2001_ -from BUFx4_ASAP7_75t_L -to BUFx2_ASAP7_75t_L -nets {A n7 Y n8} -stage physical
-   remove_buffer hold123 -master BUFx2_ASAP7_75t_R -in net45 -out net46 -stage physical
-   #backed_out swap_master u_core/_2002_ -from ... -to ... -nets {...} -stage physical ;# hold func/FF u_core/r_reg/D -2.1
+   swap_master u_core/_2001_ -from BUFx4_ASAP7_75t_L -to BUFx2_ASAP7_75t_L -nets {A n7 Y n8} -stage physical -round 1
+   remove_buffer hold123 -master BUFx2_ASAP7_75t_R -in net45 -out net46 -stage physical -round 1
+   #backed_out swap_master u_core/_2002_ -from ... -to ... -nets {...} -stage physical -round 2 ;# hold func/FF u_core/r_reg/D -2.1
 
-``-nets`` lists every signal pin of the instance with the net on it, as pairs. For ``remove_buffer``
+``-nets`` lists every signal pin of the instance with the net on it, as pairs. Every physical line
+carries the round that routed it, as ``-round N``, and the rounds of a list are numbered from 1 in the
+order they were routed. For ``remove_buffer``
 the loads of the ``-out`` net move to the ``-in`` net, and the ``-out`` net is deleted. A backed-out
 move stays in the file as a comment that begins ``#backed_out``, followed by the check, the scenario,
 the endpoint and the slack in ps that failed. A move backed out after a failed route or extraction
@@ -434,7 +465,15 @@ row per line, with the columns ``line`` (its number in the list), ``instance``, 
 A line that ignored the present master could put an LVT target on a cell that is now RVT, at ten times
 the leakage, or a NAND2x2 target on a cell that is now NAND2x1, an upsize that overlaps its neighbour.
 Replay therefore does not raise a cell's leakage and does not upsize. Applied lines are re-timed and
-guarded like new moves. A pass then recovers what the new netlist offers, unless you give
+guarded like new moves.
+
+Physical lines are replayed round by round, in the order of their ``-round`` numbers. The lines of one
+recorded round that apply are applied, routed, checked and verified together as one round of the
+physical stage (steps 4 to 6 under The pass), and the next recorded round starts from the database
+that this one leaves. A round that fails is dropped as in a pass, and its lines are reported as
+``round_dropped``. The Vt lines are replayed after the last physical round, on its parasitics. Each
+replayed round is thereby no larger than the round that the guard was measured for, and a failed
+retry drops one round instead of every replayed move. A pass then recovers what the new netlist offers, unless you give
 ``--no-pass``.
 
 Report
@@ -503,20 +542,45 @@ Reason codes:
      - applied, then backed out after re-timing on that check
    * - ``backed_out_route``
      - applied, then backed out after a failed route or extraction check
-   * - ``stage_dropped``
-     - the physical stage was dropped as a whole
-   * - ``outside_net_set``
-     - a physical move would touch a net outside ``net_set``
-   * - ``net_budget``
-     - the move would take the physical stage past ``rerouted_nets`` touched nets
+   * - ``round_dropped``
+     - applied in a round of the physical stage that was dropped as a whole
    * - ``shared_net``
-     - a physical move on a net that another physical move of the stage already touches; one move a
-       net keeps every back-out independent of the others
+     - a physical move on a net that another move of the same round already touches, and no later
+       round took it. One move a net keeps every back-out independent of the others
    * - ``not_reached``
-     - the pass ended before the candidate was tried
+     - no round tried the candidate before the physical stage ended (a round selected nothing, or the
+       budgets were spent), or the pass ended before it was tried
+
+``rounds.tsv`` has a header line and one row per round of the physical stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``round``
+     - round number, from 1
+   * - ``region``
+     - the strip the moves came from, as its index and its span in um
+   * - ``selected``
+     - moves applied in selection
+   * - ``kept``
+     - moves that stand after verification (0 for a dropped round)
+   * - ``backed_out``
+     - moves backed out after extraction or a failed route
+   * - ``nets``
+     - nets rerouted by the round's last route
+   * - ``route_s``
+     - seconds of ECO route, route check and retry
+   * - ``tool_s``
+     - seconds of the tool's own work on the round (selection, extraction and re-timing)
+   * - ``outcome``
+     - ``verified``, ``dropped`` with the failure, or ``empty`` for the round that selected nothing
 
 ``summary.txt`` gives the start and end figures of each scenario, the leakage at every corner before
-and after, the leakage saved by each kind of move, the count of each reason code, the time of each
+and after, the leakage saved by each kind of move, the count of each reason code, the start's hold
+buffers (instances matching ``hold_buffers``) counted by their state and reason, the physical
+candidates left alone counted by reason with the typical leakage that they hold, the time of each
 step, the time spent waiting on each kind of worker request (timing, pin and path queries, edits and
 the remaking of cells swapped in place) and the peak memory of the tool and its workers. The tool's leakage is the plain average over
 Liberty's states, whereas sign-off weights the states by its workload, and the two can differ a little.
@@ -532,15 +596,14 @@ Commands
      - does
    * - ``legrandite check CONFIG [--out DIR]``
      - validates the inputs and prints the start figures of each scenario. With ``--out`` it also
-       writes ``summary.txt`` and ``physical_nets.txt``, the nets that the best-scored physical
-       candidates would touch, up to ``rerouted_nets`` of them
-   * - ``legrandite recover CONFIG --out DIR [--no-route] [--noise REPORT] [--nets FILE] [--guard PS]``
+       writes ``summary.txt`` and ``physical_nets.txt``, the nets that the first round would touch:
+       the best-scored physical candidates of the first round's strip, up to ``round_nets`` nets
+   * - ``legrandite recover CONFIG --out DIR [--no-route] [--noise REPORT] [--guard PS]``
      - runs one pass. ``--no-route`` gives the Vt-only result on the start's wiring. ``--noise`` names
-       the noise report whose guard and wirelength limit the physical stage takes, in place of
-       ``options.noise_report``, and ``--nets`` the net list of that noise run, in place of
-       ``options.net_set``. ``--guard`` gives the physical guard in ps, in place of ``options.noise_ps``
-       and of the report's figure
-   * - ``legrandite replay CONFIG --changes FILE --out DIR [--no-pass] [--nets FILE]``
+       the noise report whose guard the physical stage takes, in place of ``options.noise_report``.
+       ``--guard`` gives the physical guard in ps, in place of ``options.noise_ps`` and of the report's
+       figure
+   * - ``legrandite replay CONFIG --changes FILE --out DIR [--no-pass]``
      - replays a change list, then runs a pass unless ``--no-pass`` is given
    * - ``legrandite noise CONFIG --nets FILE --out DIR``
      - reroutes the listed nets unedited three times from the start, up to ``noise_parallel`` of them
@@ -579,19 +642,24 @@ The gains and the bars count from the routed stock result, with the Vt mix that 
 take a block through these steps, each in a fresh process:
 
 1. Run sign-off on the start, and compare the start figures of ``legrandite check`` with it.
-2. Run ``legrandite check CONFIG --out DIR`` for ``physical_nets.txt``.
-3. Run ``legrandite noise`` on those nets, and name its report as ``noise_report`` and the net list as
-   ``net_set`` (or give both on the command line).
+2. Run ``legrandite check CONFIG --out DIR`` for ``physical_nets.txt``, one round's worth of nets.
+3. Run ``legrandite noise`` on those nets, and name its report as ``noise_report`` (or give it with
+   ``--noise``). Its largest slack loss is the guard, measured on a set of nets of one round's size.
 4. Run ``legrandite recover``. Where step 3 would not finish in time, you can give the pass a guard
    with ``--guard`` and skip step 3. Step 5 then decides whether that guard was large enough.
-5. Run ``legrandite noise`` on the pass's ``rerouted_nets.txt``. This run sets the wirelength limit of
-   the layout bar. If its slack loss is larger than the guard that the pass used, repeat steps 4 and 5
-   with this report.
-6. Stream the result's GDS with KLayout from its DEF, in the DEF's folder so that the layer file finds
+5. Run ``legrandite noise`` on the pass's ``largest_round_nets.txt``. This checks the guard on the
+   largest set of nets that one round rerouted. If its slack loss is larger than the guard that the
+   pass used, run step 4 once more with this report as the guard, and no more than once.
+6. Run ``legrandite noise`` on the pass's ``rerouted_nets.txt``, the union of its rounds. This run
+   sets only the wirelength limit of the layout bar. Its slack loss is not held against the guard,
+   because the loss grows with the number of nets rerouted together, and the pass never reroutes them
+   together.
+7. Stream the result's GDS with KLayout from its DEF, in the DEF's folder so that the layer file finds
    its LEFs, and run sign-off on the result with the same SDCs and corners. Its configuration names the
    start's final netlist as ``files.synth`` and the start database as ``[frozen]`` ``start``, keeping
    ``ports``, ``logic``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``.
-7. Compare the two sign-off runs.
+8. Run the flow's DRC deck over the whole die of the start and of the result.
+9. Compare the two sign-off runs and the two deck runs.
 
 Judging
 -------
@@ -675,19 +743,21 @@ Budgets
      - 3 minutes
      - six workers read the database, one corner's Liberty and a SPEF in parallel, while the
        coordinator builds the library
-   * - physical selection
-     - 8 minutes
-     - about two dozen batches of 200 nets at 20 s, each applied and re-timed in all workers with its
-       back-outs
-   * - extraction and re-timing
-     - 6 minutes
-     - two rounds of 3 minutes, one after the ECO route and one after a back-out route
+   * - physical rounds (``physical_minutes``)
+     - 12 minutes
+     - about 3 minutes a round for selection, extraction of three corners and re-timing in six
+       workers, so four rounds
    * - Vt stage
      - 10 minutes
      - 48,000 cells in batches of 2,000 is at least 24 batches, at about 25 s each with back-outs
    * - writing
      - 3 minutes
-     - the result, the change list and the report, and a database as each stage ends
+     - the result, the change list and the report, and a database as each round and each stage ends
+   * - reroutes of a pass (``reroute_minutes``)
+     - 60 minutes
+     - each round's ECO route, route check and retry in about 15 minutes, which holds only for a round
+       kept to one strip of the die. The route check alone runs the router's checker over the whole
+       die, 3 to 6 minutes at full size
    * - memory
      - 48 GB
      - six workers at about 3 GB each (18 GB) and one ECO route session of at most 19 GB, the peak
