@@ -6,10 +6,11 @@ proc dfflibmap {args} {
   yosys dfflibmap {*}$args
 }
 
-# name the clock select's output gate after its output, so that mode pixel's constraints can name it
+# name the clock select's output gate after its output, so that mode pixel's constraints can name it;
+# the front end names the module after its instance (clock_mux$imgpipe.core_clock)
 proc splitnets {args} {
   yosys splitnets {*}$args
-  yosys rename -wire -suffix _mux clock_mux
+  yosys rename -wire -suffix _mux clock_mux*
 }
 
 source $::env(SCRIPTS_DIR)/synth.tcl
