@@ -436,39 +436,69 @@ The reduced block has two macros on a core of 45.36 x 47.52 um, which is as smal
 Clock periods
 -------------
 
-The periods are set so that the worst slow-corner setup slack at sign-off lies between 5% and 10% of
-each clock's period. They were derived from the reports of two runs of the full-size block.
+The periods are set so that each clock's worst slow-corner setup slack at sign-off, in the mode in which
+it clocks the most logic, lies between 5% and 10% of its period. The core clocks most logic in mode
+``func`` on ``core_clk`` and in mode ``pixel`` on ``pixel_clk``, and the bus logic runs on ``bus_clk``
+in both modes. The three periods are derived together, from the flow's repair margin and the per-clock
+reports of the start built at core 975 ps, pixel 1015 ps and bus 750 ps. They are written once, in
+``sdc/periods.tcl``, which both modes' constraints read, so the flow, the pass and sign-off all time
+the same periods.
 
-* At core 890 ps, the flow's timing repair at global route could not reach its margin, and stopped at
-  -13.6 ps. Detailed routing then gave back 7 ps, and sign-off read -6.3 ps. The core logic can
-  therefore be brought to about 896 ps. In mode ``pixel`` the same logic runs on ``pixel_clk`` through
-  the clock mux, which costs about 39 ps (-0.4 ps at 935 ps against -6.3 ps at 890 ps).
-* At core 945 ps, repair reached its margin of 40 ps, and the flow's power recovery then took the
-  worst slack down to 20 ps, because it keeps no margin of its own. The flow therefore repairs setup
-  again after power recovery (``flow/pre_grt.tcl``), and the final slack follows the repair margin.
+The flow repairs setup in mode ``func`` to ``SETUP_SLACK_MARGIN``, 65 ps for the full-size block, and
+repairs it again after power recovery. At 975 ps the repair reached its margin (65.0 ps at global
+route), and sign-off read 62.9 ps after detailed routing. A clock whose logic the repair has to work on
+therefore ends near 63 ps, and the core's worst path takes 975 - 62.9 = 912.1 ps of its period.
 
-From these, with 7 ps gained in routing:
+* ``core_clk`` at 975 ps keeps 62.9 ps, 6.5% of its period.
+* In mode ``pixel`` the same core logic runs on ``pixel_clk`` behind the clock select gate. Launch and
+  capture both sit behind the gate, so the gate's delay cancels, and the 975 ps start showed the same
+  912.1 ps of logic (102.9 ps of slack at 1015 ps, 10.1%). The window for ``pixel_clk`` is thus
+  912.1 / 0.95 = 960 ps to 912.1 / 0.90 = 1013 ps. At 990 ps the slack is 77.9 ps, 7.9%, and the
+  pixel input still runs slower than the core in mode ``func``, so the FIFO drains faster than it
+  fills. Mode ``pixel`` is not repaired by the flow, and the 15 ps by which ``pixel_clk`` is slower
+  than ``core_clk`` covers the difference.
+* The bus logic's worst path (a clock-gate enable in the register file) took 750 - 86.0 = 664.0 ps at
+  the 975 ps start, where the repair did not reach it. Above 664.0 + 65 = 729 ps this path keeps
+  P - 664 ps, which is over 10% of P from 738 ps on. Below 729 ps the repair brings it to its margin,
+  and it ends near 63 ps. At 725 ps the logic alone leaves 61 ps, the repair lifts it to about 63 ps,
+  and the share is about 8.7%.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
+     - mode
      - period (ps)
      - expected slack (ps)
      - window (ps)
    * - ``core_clk``
+     - ``func``
      - 975
-     - 72 (the margin of 65, plus 7)
-     - 49 to 98
-   * - ``pixel_clk`` (core logic in mode ``pixel``)
-     - 1015
-     - about 72 (975 + 40 for the mux)
-     - 51 to 102
+     - 63 (the margin of 65, less 2 in routing)
+     - 48.75 to 97.5
+   * - ``pixel_clk``
+     - ``pixel``
+     - 990
+     - 78 (990 - 912.1)
+     - 49.5 to 99
    * - ``bus_clk``
-     - 750
-     - 59 (limited by the logic: -8.2 ps at 690 ps, plus 60 and 7)
-     - 38 to 75
+     - ``func`` and ``pixel``
+     - 725
+     - 63 (repaired to the margin)
+     - 36.25 to 72.5
 
-``SETUP_SLACK_MARGIN`` is 65 ps for the full-size block, which the core logic can reach at 975 ps
-(975 - 896 = 79 ps). The reduced block runs at core 440 ps, pixel 480 ps and bus 520 ps, with a margin
-of 25 ps.
+The reduced block runs at core 440 ps, pixel 480 ps and bus 520 ps, with a margin of 25 ps.
+
+Clock tree
+----------
+
+The core clock's ungated registers (the output valid and start-of-frame flags, the APPLY synchroniser
+and the reset synchronisers) form a small tree of their own, of 30 sinks. Twenty-five lie near the FIFO
+and five near the output ports, 115 um away. The tree builder splits a tree's sinks into halves by count
+by default, and in the 975 ps start it hung the five far registers on a leaf buffer placed beside the
+others. Their clock slew at TT was 84.7 ps against sign-off's 60 ps limit, and their clock arrived
+73 ps after the mean of the port registers, against a port skew limit of 5% of the period. The flow
+therefore lets the split follow the sinks' places (``-clustering_unbalance_ratio 0.9``), so that the
+five get a leaf buffer of their own. On the 975 ps start's placement, with estimated wires, this took
+the worst clock slew at TT from 124 ps to 47 ps and the five registers' clock arrival from 49 ps to
+10 ps after the median of the output registers.

@@ -1,0 +1,48 @@
+# Image pipeline: the long clock leaf at the output ports
+
+The 975 ps start failed sign-off's clocks check on five registers (`out_sof`, `out_valid`,
+`core_copy/apply_ack` and the two stages of the APPLY request synchroniser). This record traces the cause
+and the choice of the flow setting that the next start is built with.
+
+## Cause
+
+The five registers sit on `clknet_2_0__leaf_clk_regs`, a leaf of the core clock's tree of ungated
+registers (`clk_regs`, 30 sinks). Read from the start database:
+
+```
+clknet_2_0__leaf_clk_regs drv=clkbuf_2_0__f_clk_regs(BUFx24_ASAP7_75t_R)@15.66,221.67 loads=6 x=14.202..15.66 y=98.28..221.94
+clknet_2_1__leaf_clk_regs drv=clkbuf_2_1__f_clk_regs(BUFx24_ASAP7_75t_R)@16.092,226.53 loads=7 x=20.088..21.924 y=249.21..259.74
+```
+
+Twenty-five sinks lie near the FIFO (y = 249 to 271 um) and five near the ports (y = 98 to 108 um).
+The tree builder split the sinks by count ("Sinks per sub-region: 15" in the flow's tree log), so each
+half of the tree mixed near and far sinks, and the leaf that took the five far ones was placed beside
+the others, 115 um away from its loads.
+
+## Settings tried
+
+The tree stage was run alone (`do-4_1_cts` with `POST_CTS_TCL` empty, 33 s each) on the start's
+`3_place.odb`, and each tree was timed at TT with the platform's estimated wires
+(`set_propagated_clock`, `estimate_parasitics -placement`). Arrivals are in ps at `out_sof`'s clock pin
+and as the median of the 39 registers whose names begin with `out_`.
+
+| setting | clock pins over 60 ps | worst clock slew (ps) | out_sof arrival | median |
+|---|---|---|---|---|
+| stock (`-sink_clustering_enable -repair_clock_nets`) | 5 | 124.5 | 507.1 | 458.2 |
+| `CTS_CLUSTER_SIZE` 20, `CTS_CLUSTER_DIAMETER` 40 | 5 | 124.5 | 507.1 | |
+| `CTS_BUF_DISTANCE` 40 | 5 | 124.0 | 486.2 | |
+| `-sink_clustering_levels 1` | 5 | 124.5 | 507.1 | |
+| `-balance_levels` | 5 | 124.5 | 507.1 | |
+| `-sink_clustering_buffer`, size 10, diameter 30 | 5 | 125.1 | 530.2 | |
+| `-clustering_unbalance_ratio 0.9` | 0 | 47.2 | 468.8 | 458.3 |
+| `-clustering_unbalance_ratio 0.9`, distance 40 | 0 | 47.2 | 447.7 | 434.3 |
+
+Only a looser balance between the halves changes the split. With it the five far registers get a leaf
+of their own, and `out_sof` arrives 10 ps after the median instead of 49. Adding buffers every 40 um
+also shortens the whole tree, but changes every trunk of the block, so it was not taken. The start is
+rebuilt with `CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clustering_unbalance_ratio 0.9`
+(`tests/cases/imgpipe/flow/imgpipe.mk`).
+
+## Not checked
+
+These are estimated wires at one corner. Sign-off's figures come from the rebuilt start's own record.
