@@ -195,3 +195,79 @@ Work that later changes the architecture is reviewed in the same way.
        limit are the largest slack loss and the largest wirelength growth against the start.
      - ``test_noise.py`` on three given reroutes. Image pipeline noise run.
      - unit test passes; reduced block noise run recorded (run 2026-12-20-eco-route)
+
+Review of the change to routed rounds
+-------------------------------------
+
+The change of the physical stage to routed rounds, the deck over the whole die and the closed start were
+reviewed in the same way. The reviewer was given the requirements, the revised plan, this
+specification and the record of the full-size pass, and worked cases through the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 20 5
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R19
+     - Rounds cannot be paid for as planned. The fixed parts of the full-size pass take about 12 of the
+       30 minutes, a round costs about 3.4 minutes of selection, extraction and re-timing, and a route
+       of 50 nets spread over 42% of the die took about 18 minutes with its retry. The 7,891 physical
+       candidates make about 450 rounds, so the stage never runs out of candidates, and a round that
+       selects nothing (only ``near_bar`` moves left) repeats without end.
+     - serious
+     - The round size (``round_nets``) and the budgets (``reroute_minutes``, ``physical_minutes``) set
+       the number of rounds. A round takes its moves from one strip of the die. The stage ends on a
+       round that selects nothing or on a spent budget, and untried candidates are ``not_reached``.
+     - ``test_rounds.py``: a round that selects nothing ends the stage, and a spent budget ends it
+       with the rest ``not_reached``. Full-size release run: rounds, route time per round, tool time
+       by step.
+     - tests to be run
+   * - R20
+     - The guard is measured on one round's worth of nets (6.950 ps on 50) but was to be checked by
+       rerouting the union of all rounds from the start (150 nets for three rounds). The loss grows with
+       the set, so the check fails and the pass is run again and again.
+     - serious
+     - The check reroutes the nets of the pass's largest round, and a pass is run again at most once.
+       The noise run on the union sets the wirelength limit only.
+     - Full-size release run: the guard, its check on the largest round and the wirelength limit from
+       the union.
+     - release run to be made
+   * - R21
+     - Round 3 removes two buffers, writes its database and fails after its back-out. Only the workers
+       return to round 2, so round 4 routes from a DEF without those buffers. ``result.v`` then holds
+       two removals with no ``remove_buffer`` line, the logic bar's ``cells_removed`` fails, and a replay
+       on the start no longer gives the pass's netlist. A pass stopped in round 3 keeps nothing of
+       rounds 1 and 2.
+     - serious
+     - Every verified round writes its database, DEF, Verilog, SPEFs, change list and rerouted nets
+       under ``rounds/N/``. A dropped round restores the workers from the last verified round's SPEFs,
+       and the next round routes from that round's database.
+     - ``test_rounds.py``: a round dropped after extraction leaves the next round, the database and the
+       change list consistent, and a replay of the list on its own start gives exactly the pass's
+       netlist.
+     - tests to be run
+   * - R22
+     - A list written over three rounds (150 nets) is replayed after a netlist drop as one route of every
+       line that still applies, three times the size that the guard was measured on, and one failed
+       retry drops every replayed move.
+     - moderate
+     - Every physical line carries ``-round N``. Replay routes and verifies the recorded rounds one by
+       one.
+     - ``test_replay.py``: a list of two rounds replays as two rounds. The reduced block's route test
+       runs two rounds.
+     - tests to be run
+   * - R23
+     - The core is timed against ``core_clk`` at 975 ps in mode ``func`` and against ``pixel_clk`` at
+       1015 ps in mode ``pixel``. With 912.1 ps of data path after repair, ``pixel_clk`` keeps 102.9 ps,
+       10.1% of its period, outside the window, while the bus clock sits at 11.5%.
+     - moderate
+     - The block's specification derives the three periods together from the repair margin (core 975,
+       pixel 990, bus 725 ps), and the periods are written once. The clocks check is closed by a flow
+       setting of the tree builder. The start is rebuilt, refrozen and recorded before further work.
+     - Start run record: each clock's slack share in its mode, every sign-off check passing.
+     - start being rebuilt
