@@ -7,10 +7,11 @@ proc dfflibmap {args} {
 }
 
 # name the clock select's output gate after its output, so that mode pixel's constraints can name it;
-# the front end names the module after its instance (clock_mux$imgpipe.core_clock)
-proc splitnets {args} {
-  yosys splitnets {*}$args
+# this runs after the last clean-up, which joins the gate's own output wire to the port, and the front
+# end names the module after its instance (clock_mux$imgpipe.core_clock)
+proc hilomap {args} {
   yosys rename -wire -suffix _mux clock_mux*
+  yosys hilomap {*}$args
 }
 
 source $::env(SCRIPTS_DIR)/synth.tcl
