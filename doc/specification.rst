@@ -125,6 +125,12 @@ platform's ``DONT_USE_CELLS``, because the kit's Liberty marks no cell dont_use.
 must match the extraction that sign-off runs, or the start figures will not agree with sign-off's. The
 guards and margins are derived under Guards.
 
+A file given on the command line in place of an option (``--noise`` for ``noise_report``, ``--nets``
+for ``net_set``) is checked exactly as the configured file would be, but a relative path counts from
+the working folder. Only ``recover`` and ``replay`` read these two files. ``check`` and ``noise`` accept
+a configured ``noise_report`` or ``net_set`` that does not exist yet, so that you can name the noise
+run's outputs before that run.
+
 Data model
 ----------
 
@@ -634,6 +640,11 @@ Bad or unsupported input stops a command before any edit. It prints one line on 
 ``legrandite: FILE: FAULT``, and exits with status 2. A crashed tool or an unreadable report stops the
 command with status 1, and the message ends with the tail of the tool's log. Neither is taken as a pass
 or as a zero.
+
+A database that OpenROAD cannot load, or that holds no block, is bad input. Every command first reads
+the database (or the LEFs and then the DEF) alone in an OpenROAD session of its own, and a read that
+fails or crashes names the file that was being read. A tool that crashes once that read has passed
+gives status 1.
 
 Running a block
 ---------------

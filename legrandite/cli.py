@@ -11,6 +11,12 @@ from legrandite import config as configuration
 from legrandite.errors import InputError, ToolError
 
 
+# Command-line options that stand in for a configured option, by command
+STAND_INS = {"recover": {"noise": "noise_report", "nets": "net_set"}, "replay": {"nets": "net_set"}}
+# Configured files that a command never reads, so they may not exist yet
+UNREAD = {"check": ("noise_report", "net_set"), "noise": ("noise_report", "net_set")}
+
+
 class _Parser(argparse.ArgumentParser):
     # Report a bad command line in one line, as every other bad input is reported.
     def error(self, message):
@@ -71,39 +77,9 @@ def _one_line(error: Exception) -> str:
 
 
 def load_config(arguments):
-    """Loads the configuration; a noise report it names may not exist yet where the command reads none."""
-    noise = getattr(arguments, "noise", None)
-    nets = getattr(arguments, "nets", None)
-    # A file given on the command line stands in for the configured one, which may not exist yet.
-    lenient_keys = set()
-    if arguments.command not in ("recover", "replay") or noise is not None:
-        lenient_keys.add("options.noise_report")
-    if arguments.command in ("check", "noise") or nets is not None:
-        lenient_keys.add("options.net_set")
-    if not lenient_keys:
-        return configuration.load(arguments.config)
-
-    # The loader insists on every named file, so let a missing one through and drop it.
-    original = configuration._Reader.file
-
-    def lenient(reader, value, where):
-        if where in lenient_keys:
-            try:
-                return original(reader, value, where)
-            except InputError:
-                return None
-        return original(reader, value, where)
-
-    configuration._Reader.file = lenient
-    try:
-        config = configuration.load(arguments.config)
-    finally:
-        configuration._Reader.file = original
-    if noise is not None:
-        if not noise.is_file():
-            raise InputError(f"{noise}: noise report not found")
-        config.options.noise_report = noise.resolve()
-    return config
+    given = {key: getattr(arguments, name) for name, key in STAND_INS.get(arguments.command, {}).items()
+             if getattr(arguments, name) is not None}
+    return configuration.load(arguments.config, overrides=given, optional=UNREAD.get(arguments.command, ()))
 
 
 def _guard(config, arguments):
@@ -113,12 +89,6 @@ def _guard(config, arguments):
     if not (guard > 0 and math.isfinite(guard)):
         raise InputError(f"--guard {guard}: the physical guard must be a positive number of ps")
     config.options.noise_ps = guard
-
-
-def _net_set(config, arguments):
-    nets = getattr(arguments, "nets", None)
-    if arguments.command in ("recover", "replay") and nets is not None:
-        config.options.net_set = nets.resolve()
 
 
 def run(arguments) -> int:
@@ -145,7 +115,6 @@ def run(arguments) -> int:
         return noise(config, arguments.nets, out)
 
     from legrandite import recover
-    _net_set(config, arguments)
     if arguments.command == "recover":
         command = f"recover {arguments.config}" + (" --no-route" if arguments.no_route else "")
         command += f" --noise {arguments.noise}" if arguments.noise else ""
@@ -230,4 +199,6 @@ def noise(config, nets: Path, out: Path) -> int:
         from legrandite import physical
     except ImportError:
         raise ToolError("the noise command needs the physical stage, which is not in this build") from None
+    from legrandite import worker
+    worker.read_database(config, out / "logs")
     return physical.noise(config, nets, out)

@@ -1,5 +1,6 @@
 # Run configuration
 
+import contextlib
 import glob
 import os
 import re
@@ -12,6 +13,9 @@ from legrandite.errors import InputError
 ROLES = ("slow", "typical", "fast")
 VARIABLE = re.compile(r"\$(\w+)|\$\{(\w+)\}")
 GLOB_CHARS = set("*?[")
+COMMAND_LINE = "on the command line"
+# Options that name a file, with the word for it in messages
+OPTION_FILES = {"noise_report": "noise report", "net_set": "net list"}
 
 
 @dataclass
@@ -117,9 +121,21 @@ class _Reader:
     def __init__(self, path: Path):
         self.path = path
         self.folder = path.absolute().parent
+        self.origin = f"in {path}"
 
     def fail(self, fault: str):
+        if self.origin == COMMAND_LINE:
+            fault += f" ({COMMAND_LINE})"
         raise InputError(f"{self.path}: {fault}")
+
+    @contextlib.contextmanager
+    def command_line(self):
+        # Paths given on the command line count from the working folder.
+        self.folder, self.origin = Path.cwd(), COMMAND_LINE
+        try:
+            yield
+        finally:
+            self.folder, self.origin = self.path.absolute().parent, f"in {self.path}"
 
     def table(self, data, where: str, keys: set[str], required: set[str] = frozenset()) -> dict:
         if not isinstance(data, dict):
@@ -151,7 +167,7 @@ class _Reader:
 
         return VARIABLE.sub(substitute, text)
 
-    def files(self, value, where: str, single: bool = False) -> list[Path]:
+    def files(self, value, where: str, single: bool = False, noun: str = "file") -> list[Path]:
         if isinstance(value, str):
             value = [value]
         if not isinstance(value, list) or not all(isinstance(item, str) for item in value):
@@ -167,18 +183,18 @@ class _Reader:
             if GLOB_CHARS & set(text):
                 matches = sorted(glob.glob(str(pattern)))
                 if not matches:
-                    self.fail(f"{where}: no file matches {item}")
+                    raise MissingFile(f"{pattern}: no {noun} matches ({where} {self.origin})")
                 found += [Path(match) for match in matches]
             else:
                 if not pattern.is_file():
-                    raise InputError(f"{pattern}: file not found ({where} in {self.path})")
+                    raise MissingFile(f"{pattern}: {noun} not found ({where} {self.origin})")
                 found.append(pattern)
         if single and len(found) != 1:
-            self.fail(f"{where} must name exactly one file, found {len(found)}")
+            self.fail(f"{where} must name exactly one {noun}, found {len(found)}")
         return found
 
-    def file(self, value, where: str) -> Path:
-        return self.files(value, where, single=True)[0]
+    def file(self, value, where: str, noun: str = "file") -> Path:
+        return self.files(value, where, single=True, noun=noun)[0]
 
     def names(self, value, where: str) -> list[str]:
         if not isinstance(value, list) or not all(isinstance(item, str) for item in value):
@@ -186,12 +202,22 @@ class _Reader:
         return list(value)
 
 
+class MissingFile(InputError):
+    """A configured file that does not exist."""
+
+
 def _kind_name(kind) -> str:
     return {str: "a string", int: "an integer", float: "a number", bool: "true or false",
             list: "a list", dict: "a table"}.get(kind, kind.__name__)
 
 
-def load(path) -> Config:
+def load(path, overrides=None, optional=()) -> Config:
+    """Reads and checks a configuration.
+
+    overrides holds option values from the command line by key (noise_report), checked exactly as the
+    file's own values are, with relative paths counted from the working folder. A file option named in
+    optional is one that the command does not read, and it is left empty when its file does not exist.
+    """
     path = Path(path)
     if not path.is_file():
         raise InputError(f"{path}: configuration file not found")
@@ -212,7 +238,7 @@ def load(path) -> Config:
     corners = _corners(reader, data["corner"])
     library = _library(reader, data.get("library", {}))
     route = _route(reader, data.get("route", {}))
-    options = _options(reader, data.get("options", {}))
+    options = _options(reader, data.get("options", {}), overrides or {}, set(optional))
     return Config(path=path.absolute(), folder=reader.folder, design=design, modes=modes,
                   corners=corners, library=library, route=route, options=options)
 
@@ -307,23 +333,38 @@ def _route(reader: _Reader, data) -> RouteOptions:
     return route
 
 
-def _options(reader: _Reader, data) -> Options:
+def _options(reader: _Reader, data, overrides: dict, optional: set[str]) -> Options:
     options = Options()
     kinds = {"guard_vt_ps": float, "macro_margin_ps": float, "noise_ps": float, "noise_report": str,
              "noise_radius_um": float, "batch_nets": int, "rerouted_nets": int, "net_set": str, "batch_cells": int,
              "physical": bool, "workers": int, "noise_parallel": int}
+    unknown = sorted(set(overrides) - set(kinds))
+    if unknown:
+        raise ValueError(f"no option {unknown[0]} to override")
     reader.table(data, "options", set(kinds))
-    for key, value in data.items():
-        value = reader.typed(value, kinds[key], f"options.{key}")
-        if kinds[key] in (int, float) and value < 0:
-            reader.fail(f"options.{key} must not be negative")
+    given = {key: os.fspath(value) if isinstance(value, os.PathLike) else value for key, value in overrides.items()}
+
+    # Check each value, one from the command line in place of the file's
+    for key, value in [(key, data[key]) for key in data if key not in given] + list(given.items()):
+        with reader.command_line() if key in given else contextlib.nullcontext():
+            value = reader.typed(value, kinds[key], f"options.{key}")
+            if kinds[key] in (int, float) and value < 0:
+                reader.fail(f"options.{key} must not be negative")
+            if key in OPTION_FILES:
+                value = _option_file(reader, key, value, key in optional and key not in given) if value else None
+            if key in ("batch_nets", "rerouted_nets", "batch_cells", "noise_parallel") and value < 1:
+                reader.fail(f"options.{key} must be at least 1")
         setattr(options, key, value)
-    for key in ("batch_nets", "rerouted_nets", "batch_cells", "noise_parallel"):
-        if getattr(options, key) < 1:
-            reader.fail(f"options.{key} must be at least 1")
-    options.noise_report = reader.file(options.noise_report, "options.noise_report") if options.noise_report else None
-    options.net_set = reader.file(options.net_set, "options.net_set") if options.net_set else None
     return options
+
+
+def _option_file(reader: _Reader, key: str, value: str, optional: bool) -> Path | None:
+    try:
+        return reader.file(value, f"options.{key}", OPTION_FILES[key])
+    except MissingFile:
+        if optional:
+            return None
+        raise
 
 
 def _check_name(reader: _Reader, name: str, where: str):

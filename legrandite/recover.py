@@ -101,12 +101,13 @@ class Session:
 
     def start(self):
         config = self.config
+        logs = self.out / "logs"
+        self.progress("reading the database")
+        workers.read_database(config, logs)
         self.progress("reading Liberty and LEF")
         self.library = library_builder.build(config)
         self.scenarios = [workers.Scenario(mode, corner) for mode in config.modes for corner in config.corners]
         precheck_masters(config, self.library)
-        logs = self.out / "logs"
-        logs.mkdir(parents=True, exist_ok=True)
         self.progress(f"starting {len(self.scenarios)} workers")
         try:
             self.pool = workers.Pool(self.scenarios, config, logs)

@@ -5,6 +5,7 @@ import os
 import queue
 import re
 import shutil
+import signal
 import subprocess
 import threading
 import time
@@ -12,13 +13,14 @@ import weakref
 from dataclasses import dataclass
 from pathlib import Path
 
-from legrandite.errors import ToolError
+from legrandite.errors import InputError, ToolError
 
 TCL = Path(__file__).parent / "tcl" / "worker.tcl"
 MARK = "\x1e"
 BULK = ("EP ", "EL ", "PIN ", "INST ", "NET ")
 LOG_TAIL_LINES = 30
 MESSAGE_LENGTH = 400
+READ_TIMEOUT_S = 900
 
 # The asap7 clock gate's falling arc is conditioned on ENA, so a gate held open would pass no rising
 # edge and its default arc is lost. Sign-off times a copy with the condition removed, and so must we.
@@ -70,6 +72,63 @@ def liberty_views(paths: list[Path], folder: Path) -> list[Path]:
         copy.write_text(mended)
         views.append(copy)
     return views
+
+
+def read_database(config, folder: Path):
+    """Reads the start database alone in a scratch OpenROAD session, before any worker starts.
+
+    A file that does not read becomes an input error that names it. Each read is announced first, so a
+    LEF that fails ahead of its DEF is the file blamed.
+    """
+    database = Path(config.design.odb or config.design.def_file).absolute()
+    reads = [("read_db", database)]
+    if config.design.odb is None:
+        reads = [("read_lef", Path(lef).absolute()) for lef in config.design.lef] + [("read_def", database)]
+    folder.mkdir(parents=True, exist_ok=True)
+    script = folder / "read_database.tcl"
+    lines = []
+    for command, path in reads:
+        lines.append(f"puts {word('LG-READING ' + str(path))}")
+        lines.append(f"if {{[catch {{{command} {word(path)}}} message]}} {{puts \"LG-READ-FAULT $message\"; exit 1}}")
+    lines.append('if {[ord::get_db_block] eq "NULL"} {puts "LG-READ-FAULT the database holds no block"; exit 1}')
+    lines.append('puts "LG-READ-OK"')
+    script.write_text("\n".join(lines) + "\n")
+
+    # Run the reads
+    log = folder / "read_database.log"
+    try:
+        result = subprocess.run(["openroad", "-no_splash", "-no_init", "-exit", str(script)], cwd=folder,
+                                capture_output=True, text=True, errors="replace", timeout=READ_TIMEOUT_S)
+    except OSError as error:
+        raise ToolError(f"cannot start openroad to read {database} ({error.strerror})") from None
+    except subprocess.TimeoutExpired:
+        raise ToolError(f"openroad read {database} for more than {READ_TIMEOUT_S} s; see {log}") from None
+    log.write_text(result.stdout + result.stderr)
+    if "LG-READ-OK" in result.stdout:
+        return
+    # A session killed from outside, or for memory, says nothing about the file.
+    stopped = -result.returncode if result.returncode < 0 else result.returncode - 128
+    if stopped in (signal.SIGKILL, signal.SIGTERM, signal.SIGINT):
+        raise ToolError(f"openroad was stopped by signal {stopped} while reading {database}; see {log}")
+
+    # Name the file and the fault
+    started = re.findall(r"^LG-READING (.*)$", result.stdout, re.M)
+    if not started:
+        raise ToolError(f"openroad stopped before it read {database} (status {result.returncode}); see {log}")
+    blamed = started[-1]
+    last = result.stdout[result.stdout.rfind("LG-READING "):] + result.stderr
+    reason = (re.search(r"ERROR \((?:DEF|LEF)PARS-\d+\): (.*)", last)
+              or re.search(r"^\[ERROR ([A-Z]+-\d+)\] (.*)$", last, re.M)
+              or re.search(r"^LG-READ-FAULT (.*)$", last, re.M))
+    if reason:
+        fault = " ".join(reason.groups())
+    else:
+        fault = f"openroad stopped with status {result.returncode} while reading it"
+    fault = fault.replace(blamed, Path(blamed).name)
+    fault = "".join(char if char.isascii() and char.isprintable() else "?" for char in fault).strip()
+    if len(fault) > MESSAGE_LENGTH:
+        fault = fault[:MESSAGE_LENGTH] + " ..."
+    raise InputError(f"{blamed}: OpenROAD cannot load it ({fault})")
 
 
 @dataclass(eq=False)

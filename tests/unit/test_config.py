@@ -1,6 +1,7 @@
 # Configuration and bad input tests
 
 import copy
+from pathlib import Path
 
 import pytest
 
@@ -176,3 +177,79 @@ def test_command_line_exits_2_and_leaves_inputs(tmp_path, good, case, command):
     result = run_tool(command, path, *extra, timeout=60)
     assert_input_error(result, named or path.name)
     assert snapshot(*inputs) == before, "an input was changed"
+
+
+# Options given on the command line
+
+
+def with_options(tmp_path, good, **options):
+    data = copy.deepcopy(good)
+    data["options"] = options
+    return write_config(tmp_path / "inputs" / "options.toml", data)
+
+
+def test_override_counts_from_the_working_folder(tmp_path, good, monkeypatch):
+    work = tmp_path / "work"
+    work.mkdir()
+    (work / "noise.txt").write_text("legrandite noise report\n")
+    (work / "nets.txt").write_text("n1\n")
+    monkeypatch.chdir(work)
+    options = configuration.load(with_options(tmp_path, good),
+                                 overrides={"noise_report": Path("noise.txt"), "net_set": "nets.txt"}).options
+    print("noise report:", options.noise_report, "net list:", options.net_set)
+    assert options.noise_report == work / "noise.txt" and options.noise_report.is_absolute()
+    assert options.net_set == work / "nets.txt"
+
+
+def test_missing_override_is_an_input_error(tmp_path, good, monkeypatch):
+    monkeypatch.chdir(tmp_path)
+    with pytest.raises(InputError) as caught:
+        configuration.load(with_options(tmp_path, good), overrides={"net_set": "absent_nets.txt"})
+    print("InputError:", caught.value)
+    missing = tmp_path / "absent_nets.txt"
+    assert str(caught.value) == f"{missing}: net list not found (options.net_set on the command line)"
+
+
+def test_override_replaces_a_missing_configured_file(tmp_path, good):
+    report = tmp_path / "noise.txt"
+    report.write_text("legrandite noise report\n")
+    path = with_options(tmp_path, good, noise_report=str(tmp_path / "not_yet" / "noise.txt"))
+    assert configuration.load(path, overrides={"noise_report": report}).options.noise_report == report
+
+
+def test_optional_file_may_be_missing(tmp_path, good):
+    path = with_options(tmp_path, good, noise_report="not_yet/noise.txt", net_set="not_yet/nets.txt")
+    options = configuration.load(path, optional=("noise_report", "net_set")).options
+    assert options.noise_report is None and options.net_set is None
+
+    # Check that a file option left out of optional still has to exist
+    with pytest.raises(InputError) as caught:
+        configuration.load(path, optional=("net_set",))
+    print("InputError:", caught.value)
+    assert str(caught.value).startswith(f"{tmp_path / 'inputs' / 'not_yet' / 'noise.txt'}: noise report not found")
+
+
+@pytest.mark.parametrize("value, fault", [(5, "options.noise_report must be a string"),
+                                          ("$LEGRANDITE_UNSET/noise.txt", "variable $LEGRANDITE_UNSET is not set")],
+                         ids=["number", "unset_variable"])
+def test_optional_file_is_still_checked(tmp_path, good, monkeypatch, value, fault):
+    monkeypatch.delenv("LEGRANDITE_UNSET", raising=False)
+    path = with_options(tmp_path, good, noise_report=value)
+    with pytest.raises(InputError) as caught:
+        configuration.load(path, optional=("noise_report",))
+    print("InputError:", caught.value)
+    assert fault in str(caught.value)
+
+
+def test_numeric_override_is_checked(tmp_path, good):
+    path = with_options(tmp_path, good, batch_nets=50)
+    assert configuration.load(path, overrides={"batch_nets": 7}).options.batch_nets == 7
+    with pytest.raises(InputError) as caught:
+        configuration.load(path, overrides={"batch_nets": 0})
+    print("InputError:", caught.value)
+    assert str(caught.value) == f"{path}: options.batch_nets must be at least 1 (on the command line)"
+
+
+def test_unknown_override_is_refused(tmp_path, good):
+    with pytest.raises(ValueError):
+        configuration.load(with_options(tmp_path, good), overrides={"noise": "noise.txt"})
