@@ -49,6 +49,7 @@ help:
 # changed database.
 START_FILES := 6_final.odb 6_final.v 6_final.def 6_final.sdc
 # NOFLOW=1 takes the start as it stands, for steps that run beside each other once it is built
+# ALONE=1 runs a step without the steps before it, for a chain that has run them already
 %-start: $(if $(NOFLOW),%-sources,%-final)
 	@mkdir -p $(BUILD)/$*/start
 	@if ! cmp -s $(call RESULTS,$*)/6_final.odb $(BUILD)/$*/start/6_final.odb || [ ! -f $(BUILD)/$*/start/6_final.gds ]; then \
@@ -102,44 +103,64 @@ bench:
 	$(PYTHON) -m legrandite.correlate $(CASES)/imgpipe/pass/$*.toml $(BUILD)/signoff/$*-start --out $(BUILD)/$*/correlate
 
 # reroute noise on the nets that the best physical candidates touch, three unedited reroutes
-%-noise: %-check
+%-noise: $(if $(ALONE),%-start,%-check)
 	bin/legrandite noise $(CASES)/imgpipe/pass/$*.toml --nets $(BUILD)/$*/check/physical_nets.txt \
 	  --out $(abspath $(BUILD)/$*/noise)
 
-# one pass of the tool on the start, with its reroute; ROUTE=0 gives the Vt stage alone. GUARD_PS gives a
-# physical guard in place of the noise run's, so that the pass need not wait for it; the noise run must
-# then measure no more than GUARD_PS, and the judge still reads its report for the wirelength bar.
+# one pass of the tool on the start, with its routed rounds; ROUTE=0 gives the Vt stage alone. GUARD_PS
+# gives a physical guard in place of the noise run's, so that the pass need not wait for it; the noise
+# run on the largest round must then measure no more than GUARD_PS. GUARD_REPORT names another noise
+# report as the guard, for the one rerun that a larger loss on the largest round calls for. RESULT
+# names the pass's folder, so that a Vt-only pass can stand beside the routed one.
 ROUTE ?= 1
+RESULT ?= result
 GUARD_PS ?=
-NOISE_ARGS = $(if $(GUARD_PS),--guard $(GUARD_PS),--noise $(BUILD)/$*/noise/noise.txt)
-RECOVER_ARGS ?= $(if $(filter 1,$(ROUTE)),$(NOISE_ARGS) --nets $(BUILD)/$*/check/physical_nets.txt,--no-route)
-%-recover: %-start $(if $(filter 1,$(ROUTE)),$(if $(GUARD_PS),%-check,%-noise))
-	bin/legrandite recover $(CASES)/imgpipe/pass/$*.toml --out $(abspath $(BUILD)/$*/result) $(RECOVER_ARGS)
+GUARD_REPORT ?= $(BUILD)/$*/noise/noise.txt
+NOISE_ARGS = $(if $(GUARD_PS),--guard $(GUARD_PS),--noise $(GUARD_REPORT))
+RECOVER_ARGS ?= $(if $(filter 1,$(ROUTE)),$(NOISE_ARGS),--no-route)
+%-recover: %-start $(if $(ALONE),,$(if $(filter 1,$(ROUTE)),$(if $(GUARD_PS),%-check,%-noise)))
+	bin/legrandite recover $(CASES)/imgpipe/pass/$*.toml --out $(abspath $(BUILD)/$*/$(RESULT)) $(RECOVER_ARGS)
 
-# the pass's own rerouted nets rerouted unedited from the start, three times; this run sets the
-# wirelength limit, and its slack loss must not exceed the guard that the pass used
+# the nets of the pass's largest round rerouted unedited from the start, three times; its slack loss
+# must not exceed the guard that the pass used
+%-noise-round:
+	bin/legrandite noise $(CASES)/imgpipe/pass/$*.toml --nets $(BUILD)/$*/$(RESULT)/largest_round_nets.txt \
+	  --out $(abspath $(BUILD)/$*/noise-round)
+
+# the pass's own rerouted nets, the union of its rounds, rerouted unedited from the start, three times;
+# this run sets only the wirelength limit
 %-noise-pass:
-	bin/legrandite noise $(CASES)/imgpipe/pass/$*.toml --nets $(BUILD)/$*/result/rerouted_nets.txt \
+	bin/legrandite noise $(CASES)/imgpipe/pass/$*.toml --nets $(BUILD)/$*/$(RESULT)/rerouted_nets.txt \
 	  --out $(abspath $(BUILD)/$*/noise-pass)
 
 # the result's GDS, streamed from its DEF as the flow does
-%-result-gds: %-recover
-	$(PYTHON) scripts/stream_gds.py $(BUILD)/$*/result/result.def $(BUILD)/$*/result/result.gds
+%-result-gds: $(if $(ALONE),,%-recover)
+	$(PYTHON) scripts/stream_gds.py $(BUILD)/$*/$(RESULT)/result.def $(BUILD)/$*/$(RESULT)/result.gds
 
 # the result judged by sign-off in a fresh process, against the start
 SIGNOFF_ONLY ?=
 %-signoff-result: %-result-gds
-	$(PYTHON) scripts/result_signoff.py signoff/$*.toml --odb $(BUILD)/$*/result/result.odb \
-	  --gds $(BUILD)/$*/result/result.gds --out $(BUILD)/$*/result/$*-result.toml
-	signoff run $(BUILD)/$*/result/$*-result.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
-	  --out $(BUILD)/signoff/$*-result
+	$(PYTHON) scripts/result_signoff.py signoff/$*.toml --odb $(BUILD)/$*/$(RESULT)/result.odb \
+	  --gds $(BUILD)/$*/$(RESULT)/result.gds --out $(BUILD)/$*/$(RESULT)/$*-result.toml
+	signoff run $(BUILD)/$*/$(RESULT)/$*-result.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+	  --out $(BUILD)/signoff/$*-$(RESULT)
 
-# the four bars
+# the flow's KLayout deck over the whole die of the start and of the result, one after the other
+# because each takes the whole machine's threads
+%-deck:
+	$(PYTHON) scripts/deck_die.py --gds $(BUILD)/$*/start/6_final.gds --out $(abspath $(BUILD)/deck/$*-start) \
+	  --threads $(NUM_CORES)
+	$(PYTHON) scripts/deck_die.py --gds $(BUILD)/$*/$(RESULT)/result.gds --out $(abspath $(BUILD)/deck/$*-$(RESULT)) \
+	  --threads $(NUM_CORES)
+
+# the four bars; DECK=1 judges the deck bar on the whole-die runs in place of sign-off's sampled windows
 NOISE_REPORT ?= $(BUILD)/$*/noise/noise.txt
+DECK ?=
 %-judge:
-	$(PYTHON) -m legrandite.judge $(BUILD)/signoff/$*-start $(BUILD)/signoff/$*-result \
-	  --config $(CASES)/imgpipe/pass/$*.toml --changes $(BUILD)/$*/result/changes.tcl \
-	  $(if $(filter 1,$(ROUTE)),--noise $(NOISE_REPORT))
+	$(PYTHON) -m legrandite.judge $(BUILD)/signoff/$*-start $(BUILD)/signoff/$*-$(RESULT) \
+	  --config $(CASES)/imgpipe/pass/$*.toml --changes $(BUILD)/$*/$(RESULT)/changes.tcl \
+	  $(if $(filter 1,$(ROUTE)),--noise $(NOISE_REPORT)) \
+	  $(if $(filter 1,$(DECK)),--deck-start $(BUILD)/deck/$*-start --deck-result $(BUILD)/deck/$*-$(RESULT))
 
 # the reduced block end to end: flow, a Vt-only pass, sign-off of start and result, the bars;
 # the physical stage stays out until its ECO route is faster
@@ -159,3 +180,9 @@ ci-block:
 	$(MAKE) $*-signoff-result ROUTE=1
 	$(MAKE) $*-noise-pass
 	$(MAKE) $*-judge ROUTE=1 NOISE_REPORT=$(BUILD)/$*/noise-pass/noise.txt
+
+# the release chain from an empty build tree: the start from RTL, its sign-off and clock shares, the noise
+# run, the pass with the guard's check on its largest round, a Vt-only pass beside it, the noise run on
+# the pass's own nets, the result's sign-off, the whole-die deck and the bars; record in BLOCK/release/
+%-release:
+	$(PYTHON) scripts/release.py $* --build $(BUILD)

@@ -112,7 +112,7 @@ environment variables (``$FLOW_HOME``) are expanded. An unknown key is an error.
    regions = 8                         # strips of the die; a round takes its moves from one of them
    reroute_minutes = 60.0              # ECO routes, route checks and retries of the physical stage
    physical_minutes = 12.0             # the tool's own time in the physical stage, routes aside
-   hold_buffers = ["hold*"]            # names that the flow's hold repair gives its buffers
+   hold_buffers = ["hold*", "*/hold*"] # names that the flow's hold repair gives its buffers, at any level
    batch_cells = 2000                  # cells in one Vt batch
    physical = true                     # false: the Vt stage alone
    workers = 0                         # 0: one per mode and corner
@@ -125,11 +125,10 @@ platform's ``DONT_USE_CELLS``, because the kit's Liberty marks no cell dont_use.
 must match the extraction that sign-off runs, or the start figures will not agree with sign-off's. The
 guards and margins are derived under Guards.
 
-A file given on the command line in place of an option (``--noise`` for ``noise_report``, ``--nets``
-for ``net_set``) is checked exactly as the configured file would be, but a relative path counts from
-the working folder. Only ``recover`` and ``replay`` read these two files. ``check`` and ``noise`` accept
-a configured ``noise_report`` or ``net_set`` that does not exist yet, so that you can name the noise
-run's outputs before that run.
+A noise report given with ``--noise`` in place of ``noise_report`` is checked exactly as the configured
+file would be, but a relative path counts from the working folder. ``check`` and ``noise`` do not read
+``noise_report`` and accept one that does not exist yet, so that you can name the noise run's output
+before that run.
 
 Data model
 ----------
@@ -295,7 +294,10 @@ move: ``dont_touch``, ``clock_tree``, ``tie``, ``macro`` and ``physical_only``. 
 that drives a net of a propagated clock network, and clock gates are among them. The exclusions that
 concern wiring or placement block physical moves only, and leave the cell a Vt candidate:
 ``dont_touch_net``, ``clock_pin`` and ``fixed``, and ``port_buffer`` for buffer removal. Sign-off
-requires a buffer at each port that switches, which is why a port buffer is kept.
+requires a buffer at each port that switches, which is why a port buffer is kept. A buffer on an input
+port's net whose output drives one other buffer alone is not a port buffer, because that buffer takes
+its place at the port. The flow's hold repair puts its buffers there. The exclusions that concern
+wiring are judged again on the netlist that each round starts from.
 
 No physical move is made on a cell that has any pin on a clock net, clock sinks included (the CLK
 pin of a flip-flop, the clk pin of an SRAM and the CLK pin of a clock gate). Its reason is
@@ -351,8 +353,10 @@ The pass
    cells at a window's edge and every spacing rule of the kit several times over. A wire that strays
    further is still caught by the route check, which runs on the whole spliced database.
 
-5. Check the route. The router's checker and an open check run, and the wiring of every dont_touch and
-   clock net is compared with the start. A marker, an open, a router error or a changed held net is a
+5. Check the route. The router's checker and an open check run, and the wiring of every net that the
+   round does not route is compared with the last verified round, or with the start before the first,
+   so dont_touch and clock nets keep the start's wiring. The start's checker markers are the reference
+   of every round. A marker, an open, a router error or a changed held net is a
    failed route. After a failed route the named nets are destroyed and routed once more, and a second
    failure drops the round. The router does not check corner spacing against special wiring, so a
    first route can leave a corner-spacing marker beside a held net. On the second route, every held
@@ -363,8 +367,8 @@ The pass
 6. Verify the round. The database and the DEF are written first, because extraction drops the router's
    patches. Every corner is extracted and the workers re-time against the verification floors, which
    hold every endpoint of every scenario, hold at the fast corner included. Each physical move on a
-   failing path is backed out, which takes one more route and route check. If the round still fails,
-   it is dropped. Its moves are backed out with the reason ``round_dropped``, the workers undo them and
+   failing path is backed out, which takes one more route and route check. A back-out that leaves no
+   move drops the round without another route. If the round still fails, it is dropped. Its moves are backed out with the reason ``round_dropped``, the workers undo them and
    re-read the SPEFs of the last verified round, and the next round routes from that round's database.
 
    A verified round writes ``rounds/N/`` under ``--out``: ``round.odb``, ``round.def``, ``round.v``, one
@@ -551,8 +555,9 @@ Reason codes:
    * - ``round_dropped``
      - applied in a round of the physical stage that was dropped as a whole
    * - ``shared_net``
-     - a physical move on a net that another move of the same round already touches, and no later
-       round took it. One move a net keeps every back-out independent of the others
+     - a physical move on a net that another move of the same round already touches, or on an
+       instance that a kept move of an earlier round changed, and no later round took it. One move a
+       net keeps every back-out independent of the others
    * - ``not_reached``
      - no round tried the candidate before the physical stage ended (a round selected nothing, or the
        budgets were spent), or the pass ended before it was tried
@@ -565,9 +570,11 @@ Reason codes:
    * - column
      - content
    * - ``round``
-     - round number, from 1
+     - round number, from 1. Replayed rounds are numbered from 1 too, and a pass after the replay goes
+       on from there
    * - ``region``
-     - the strip the moves came from, as its index and its span in um
+     - the strip the moves came from, as its index, axis and span in um (``2 x 24.000-36.000``), or
+       ``replay K`` for a replayed round, with K its recorded round
    * - ``selected``
      - moves applied in selection
    * - ``kept``
@@ -585,8 +592,9 @@ Reason codes:
 
 ``summary.txt`` gives the start and end figures of each scenario, the leakage at every corner before
 and after, the leakage saved by each kind of move, the count of each reason code, the start's hold
-buffers (instances matching ``hold_buffers``) counted by their state and reason, the physical
-candidates left alone counted by reason with the typical leakage that they hold, the time of each
+buffers (instances matching ``hold_buffers``) counted by their state and reason, each once by the move
+that stands or else by the reason of its removal, the physical candidates left alone counted by reason
+with the typical leakage that their moves would have saved, the time of each
 step, the time spent waiting on each kind of worker request (timing, pin and path queries, edits and
 the remaking of cells swapped in place) and the peak memory of the tool and its workers. The tool's leakage is the plain average over
 Liberty's states, whereas sign-off weights the states by its workload, and the two can differ a little.

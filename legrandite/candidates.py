@@ -224,7 +224,7 @@ def _physical_reason(candidate, instance, connectivity, context, library) -> str
     if any(net in context.dont_touch_nets or _net_dont_touch(connectivity, net) for net in nets):
         return "dont_touch_net"
     if candidate.move == "remove_buffer":
-        if any(connectivity.has_port(net) for net in nets):
+        if any(connectivity.has_port(net) for net in nets) and not _buffer_takes_over(instance.name, connectivity, library):
             return "port_buffer"
         if any(_sigtype(connectivity, net) not in SIGNAL_TYPES for net in nets):
             return "dont_touch_net"
@@ -234,6 +234,23 @@ def _physical_reason(candidate, instance, connectivity, context, library) -> str
         if not _driver(connectivity.design.nets[connectivity.net_of(instance.name, inputs[0])]):
             return "untimed"
     return None
+
+
+def _buffer_takes_over(name: str, connectivity, library) -> bool:
+    """True if the buffer sits on an input port's net and drives one other buffer alone, which the port keeps
+    once this one is removed. The flow's hold repair puts its buffers between a port and its input buffer."""
+    inputs, outputs = instance_pins(library, connectivity, name)
+    if len(inputs) != 1 or len(outputs) != 1:
+        return False
+    in_net, out_net = connectivity.net_of(name, inputs[0]), connectivity.net_of(name, outputs[0])
+    if connectivity.has_port(out_net) or not connectivity.has_port(in_net):
+        return False
+    loads = connectivity.design.nets[out_net].loads
+    if len(loads) != 1:
+        return False
+    follower = connectivity.design.instances.get(loads[0].rpartition("/")[0])
+    master = library.masters.get(follower.master) if follower else None
+    return bool(master and master.is_buffer and not master.is_inverter and _single_arc(library, master))
 
 
 def _driver(net) -> str | None:

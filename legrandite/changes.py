@@ -1,7 +1,6 @@
 # Change list
 
 import hashlib
-import os
 import re
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -38,19 +37,20 @@ class Change:
     failure: Failure | None = None
     moved_pins: list[str] = field(default_factory=list)  # loads joined to in_net, kept in memory only
     source_line: int | None = None
+    round: int | None = None                    # physical moves only
 
     @property
     def backed_out(self) -> bool:
         return self.failure is not None
 
     def command(self) -> str:
-        name = tcl_word(self.instance)
+        name, stage = tcl_word(self.instance), _stage_options(self)
         if self.kind == "swap_master":
             pairs = " ".join(f"{tcl_word(pin)} {tcl_word(net)}" for pin, net in self.nets)
             return (f"swap_master {name} -from {tcl_word(self.from_master)} -to {tcl_word(self.to_master)}"
-                    f" -nets {{{pairs}}} -stage {self.stage}")
+                    f" -nets {{{pairs}}} {stage}")
         return (f"remove_buffer {name} -master {tcl_word(self.from_master)} -in {tcl_word(self.in_net)}"
-                f" -out {tcl_word(self.out_net)} -stage {self.stage}")
+                f" -out {tcl_word(self.out_net)} {stage}")
 
     def line(self) -> str:
         if self.failure is None:
@@ -99,7 +99,7 @@ class ChangeList:
         path = Path(path)
         scratch = path.with_name(path.name + ".part")
         scratch.write_text(self.text())
-        os.replace(scratch, path)
+        scratch.replace(path)
 
 
 def _input_pin(change: Change, moved: set[str]) -> bool:
@@ -252,25 +252,46 @@ def _command(words: list[str]) -> Change:
             raise ValueError(f"option {key} is given twice")
         flags[key] = value
     if kind == "swap_master":
-        _options(flags, {"-from", "-to", "-nets", "-stage"}, kind)
+        number = _options(flags, {"-from", "-to", "-nets", "-stage"}, kind)
         words = tcl_split(flags["-nets"])
         if len(words) % 2:
             raise ValueError("-nets must hold pin and net pairs")
         nets = list(zip(words[::2], words[1::2]))
-        return Change(kind, instance, flags["-stage"], flags["-from"], flags["-to"], nets=nets)
-    _options(flags, {"-master", "-in", "-out", "-stage"}, kind)
-    return Change(kind, instance, flags["-stage"], flags["-master"], in_net=flags["-in"], out_net=flags["-out"])
+        return Change(kind, instance, flags["-stage"], flags["-from"], flags["-to"], nets=nets, round=number)
+    number = _options(flags, {"-master", "-in", "-out", "-stage"}, kind)
+    return Change(kind, instance, flags["-stage"], flags["-master"], in_net=flags["-in"], out_net=flags["-out"],
+                  round=number)
 
 
-def _options(flags: dict, expected: set[str], kind: str):
-    unknown = set(flags) - expected
+def _options(flags: dict, expected: set[str], kind: str) -> int | None:
+    """Checks the options of a command and returns its round, which physical lines alone carry."""
+    unknown = set(flags) - expected - {"-round"}
     if unknown:
         raise ValueError(f"'{kind}' has unknown option {sorted(unknown)[0]}")
     missing = expected - set(flags)
     if missing:
         raise ValueError(f"'{kind}' lacks option {sorted(missing)[0]}")
-    if flags["-stage"] not in ("vt", "physical"):
-        raise ValueError(f"unknown stage '{flags['-stage']}'")
+    stage = flags["-stage"]
+    if stage not in ("vt", "physical"):
+        raise ValueError(f"unknown stage '{stage}'")
+    if stage == "vt":
+        if "-round" in flags:
+            raise ValueError("a vt line carries no -round")
+        return None
+    if "-round" not in flags:
+        raise ValueError("a physical line needs -round N")
+    text = flags["-round"]
+    if not re.fullmatch(r"[0-9]+", text) or int(text) < 1:
+        raise ValueError(f"-round '{text}' is not a round number from 1")
+    return int(text)
+
+
+def _stage_options(change: Change) -> str:
+    if change.stage != "physical":
+        return f"-stage {change.stage}"
+    if change.round is None:
+        raise ValueError(f"physical change on {change.instance} has no round")
+    return f"-stage physical -round {change.round}"
 
 
 def _failure(words: list[str]) -> Failure:

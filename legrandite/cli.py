@@ -12,9 +12,9 @@ from legrandite.errors import InputError, ToolError
 
 
 # Command-line options that stand in for a configured option, by command
-STAND_INS = {"recover": {"noise": "noise_report", "nets": "net_set"}, "replay": {"nets": "net_set"}}
+STAND_INS = {"recover": {"noise": "noise_report"}}
 # Configured files that a command never reads, so they may not exist yet
-UNREAD = {"check": ("noise_report", "net_set"), "noise": ("noise_report", "net_set")}
+UNREAD = {"check": ("noise_report",), "noise": ("noise_report",)}
 
 
 class _Parser(argparse.ArgumentParser):
@@ -29,7 +29,7 @@ def parser() -> argparse.ArgumentParser:
 
     check = commands.add_parser("check", help="validate the inputs and print the start figures")
     check.add_argument("config", type=Path)
-    check.add_argument("--out", type=Path, help="folder for the summary, the physical nets and the logs; "
+    check.add_argument("--out", type=Path, help="folder for the summary, the first round's nets and the logs; "
                                                 "a scratch folder is used and removed otherwise")
 
     recover = commands.add_parser("recover", help="run one pass")
@@ -38,8 +38,6 @@ def parser() -> argparse.ArgumentParser:
     recover.add_argument("--no-route", action="store_true", help="Vt stage only, on the start's wiring")
     recover.add_argument("--noise", type=Path, help="noise report to take the physical guard from, "
                                                     "in place of options.noise_report")
-    recover.add_argument("--nets", type=Path, help="the noise run's net list; physical moves touch no other net "
-                                                   "(in place of options.net_set)")
     recover.add_argument("--guard", type=float, metavar="PS", help="physical guard in ps, in place of "
                                                                   "options.noise_ps and the noise report's figure")
 
@@ -48,7 +46,6 @@ def parser() -> argparse.ArgumentParser:
     replay.add_argument("--changes", type=Path, required=True)
     replay.add_argument("--out", type=Path, required=True)
     replay.add_argument("--no-pass", action="store_true", help="stop after the replayed changes")
-    replay.add_argument("--nets", type=Path, help="the noise run's net list, as for recover")
 
     noise = commands.add_parser("noise", help="reroute a set of nets unedited and report the spread")
     noise.add_argument("config", type=Path)
@@ -118,7 +115,6 @@ def run(arguments) -> int:
     if arguments.command == "recover":
         command = f"recover {arguments.config}" + (" --no-route" if arguments.no_route else "")
         command += f" --noise {arguments.noise}" if arguments.noise else ""
-        command += f" --nets {arguments.nets}" if arguments.nets else ""
         command += f" --guard {arguments.guard}" if arguments.guard is not None else ""
         return recover.run(config, out, route=not arguments.no_route, command=command)
     return recover.run(config, out, route=True, command=f"replay {arguments.config} --changes {arguments.changes}",
@@ -152,7 +148,7 @@ def check(config, out: Path, keep: bool = False) -> int:
         unannotated = run.session.unannotated()
         if keep:
             progress.enter("physical nets")
-            nets = physical_nets(run, config.options.rerouted_nets)
+            nets = physical_nets(run, config.options)
     finally:
         run.session.close()
         progress.enter_none()
@@ -174,17 +170,23 @@ def check(config, out: Path, keep: bool = False) -> int:
     return 1 if faults else 0
 
 
-def physical_nets(run, limit: int) -> list[str]:
-    """Nets that the best-scored physical candidates would touch, at most limit of them."""
+def physical_nets(run, options) -> list[str]:
+    """The nets of the first round: those of the best-scored physical candidates in the strip that the first
+    round takes, at most round_nets of them, with one move a net as in a round."""
+    from legrandite import recover
+
     _, moves, _ = run.classify(physical=True)
+    pool = [candidate for candidate in moves
+            if candidate.state == "left" and candidate.reason == "not_reached" and candidate.saved_nw > 0]
+    regions = recover.Regions(run.session.die(), options.regions, run.session.design, run.session.library)
+    strip = regions.choose(pool)
     chosen = []
-    for candidate in sorted(moves, key=lambda candidate: -candidate.score):
-        if candidate.state != "left" or candidate.reason != "not_reached" or candidate.saved_nw <= 0:
+    for candidate in sorted(pool, key=lambda candidate: -candidate.score):
+        if regions.index(candidate) != strip or set(candidate.nets) & set(chosen):
             continue
-        fresh = [net for net in candidate.nets if net not in chosen]
-        if len(chosen) + len(fresh) > limit:
+        if len(chosen) + len(candidate.nets) > options.round_nets:
             continue
-        chosen += fresh
+        chosen += candidate.nets
     return chosen
 
 

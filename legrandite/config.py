@@ -2,6 +2,7 @@
 
 import contextlib
 import glob
+import math
 import os
 import re
 import tomllib
@@ -15,7 +16,10 @@ VARIABLE = re.compile(r"\$(\w+)|\$\{(\w+)\}")
 GLOB_CHARS = set("*?[")
 COMMAND_LINE = "on the command line"
 # Options that name a file, with the word for it in messages
-OPTION_FILES = {"noise_report": "noise report", "net_set": "net list"}
+OPTION_FILES = {"noise_report": "noise report"}
+# Options that must be at least 1, and options that must be more than 0
+COUNTS = ("batch_nets", "round_nets", "regions", "batch_cells", "noise_parallel")
+POSITIVE = ("reroute_minutes", "physical_minutes")
 
 
 @dataclass
@@ -64,8 +68,11 @@ class Options:
     noise_report: Path | None = None
     noise_radius_um: float = 10.0
     batch_nets: int = 200
-    rerouted_nets: int = 200
-    net_set: Path | None = None
+    round_nets: int = 50
+    regions: int = 8
+    reroute_minutes: float = 60.0
+    physical_minutes: float = 12.0
+    hold_buffers: list[str] = field(default_factory=lambda: ["hold*"])
     batch_cells: int = 2000
     physical: bool = True
     workers: int = 0
@@ -336,7 +343,8 @@ def _route(reader: _Reader, data) -> RouteOptions:
 def _options(reader: _Reader, data, overrides: dict, optional: set[str]) -> Options:
     options = Options()
     kinds = {"guard_vt_ps": float, "macro_margin_ps": float, "noise_ps": float, "noise_report": str,
-             "noise_radius_um": float, "batch_nets": int, "rerouted_nets": int, "net_set": str, "batch_cells": int,
+             "noise_radius_um": float, "batch_nets": int, "round_nets": int, "regions": int,
+             "reroute_minutes": float, "physical_minutes": float, "hold_buffers": list, "batch_cells": int,
              "physical": bool, "workers": int, "noise_parallel": int}
     unknown = sorted(set(overrides) - set(kinds))
     if unknown:
@@ -348,12 +356,18 @@ def _options(reader: _Reader, data, overrides: dict, optional: set[str]) -> Opti
     for key, value in [(key, data[key]) for key in data if key not in given] + list(given.items()):
         with reader.command_line() if key in given else contextlib.nullcontext():
             value = reader.typed(value, kinds[key], f"options.{key}")
+            if kinds[key] is float and not math.isfinite(value):
+                reader.fail(f"options.{key} must be a finite number")
             if kinds[key] in (int, float) and value < 0:
                 reader.fail(f"options.{key} must not be negative")
             if key in OPTION_FILES:
                 value = _option_file(reader, key, value, key in optional and key not in given) if value else None
-            if key in ("batch_nets", "rerouted_nets", "batch_cells", "noise_parallel") and value < 1:
+            if key in COUNTS and value < 1:
                 reader.fail(f"options.{key} must be at least 1")
+            if key in POSITIVE and value <= 0:
+                reader.fail(f"options.{key} must be more than 0")
+            if kinds[key] is list:
+                value = reader.names(value, f"options.{key}")
         setattr(options, key, value)
     return options
 

@@ -3,11 +3,15 @@
 import contextlib
 import copy
 import gzip
+import os
 import re
+import shutil
 import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
+from dataclasses import dataclass
+from fnmatch import fnmatchcase
 from pathlib import Path
 
 from legrandite import candidates as classify
@@ -16,6 +20,7 @@ from legrandite import design as design_reader
 from legrandite import library as library_builder
 from legrandite import replay as replayer
 from legrandite import report
+from legrandite import rounds
 from legrandite import timing
 from legrandite import worker as workers
 from legrandite.candidates import Candidate, Connectivity, Context
@@ -27,6 +32,7 @@ PLACED = ("PLACED", "FIXED", "FIRM", "LOCKED", "COVER", "SUGGESTED")
 PIN_QUERY_CHUNK = 20000
 TCL = Path(__file__).resolve().parent / "tcl"
 TNS_PATHS = 10
+DROP_ROUND_VARIABLE = "LEGRANDITE_DROP_ROUND"
 
 
 class Progress:
@@ -81,6 +87,8 @@ class Session:
         self.changes: ChangeList | None = None
         self.worker_peaks: dict[str, float] = {}
         self.stale = False
+        # the round that physical moves are recorded in
+        self.round: int | None = None
 
     def progress(self, text: str):
         self.progress_log.say(text)
@@ -138,6 +146,18 @@ class Session:
 
     def call(self, scenario: str, tcl: str) -> str:
         return self.pool.call(scenario, tcl)
+
+    def die(self) -> tuple[float, float, float, float]:
+        """The die box in um, as the workers' database holds it."""
+        text = self.call(self.scenarios[0].name,
+                         "set _box [[ord::get_db_block] getDieArea]\n"
+                         "puts \"DIE [$_box xMin] [$_box yMin] [$_box xMax] [$_box yMax] "
+                         "[[ord::get_db_block] getDbUnitsPerMicron]\"")
+        found = re.search(r"^DIE (-?\d+) (-?\d+) (-?\d+) (-?\d+) (\d+)$", text, re.M)
+        if found is None:
+            raise ToolError(f"worker gave no die area: {text.strip()[-200:]}")
+        *box, units = (int(value) for value in found.groups())
+        return tuple(value / units for value in box)
 
     def close(self):
         if self.pool is None:
@@ -332,10 +352,11 @@ class Session:
             words = reply.split()
             if len(words) == 3 and (words[1], words[2]) != (in_net, out_net):
                 raise ToolError(f"worker removed {name} between {words[1]} and {words[2]}, expected {in_net} and {out_net}")
-            change = Change("remove_buffer", name, stage, present, in_net=in_net, out_net=out_net, moved_pins=moved)
+            change = Change("remove_buffer", name, stage, present, in_net=in_net, out_net=out_net, moved_pins=moved,
+                            round=self.round if stage == "physical" else None)
         else:
             change = Change("swap_master", name, stage, present, candidate.target,
-                            nets=self.connectivity.signal_pairs(name))
+                            nets=self.connectivity.signal_pairs(name), round=self.round if stage == "physical" else None)
             self.connectivity.swap(name, candidate.target)
         return self.changes.add(change)
 
@@ -556,10 +577,20 @@ class Pass:
         self.rows: list[Candidate] = []
         self.notes: list[str] = []
         self.replay_lines = []
-        self.physical_result = None
-        self.spefs = {corner.name: corner.spef for corner in config.corners}
-        self.ecos = 0
+        self.hold_buffers: set[str] = set()
+
+        # Routed rounds: the state that the next round starts from, and what the verified ones left
+        start = config.design.odb or config.design.def_file
+        self.base = Base(Path(start), {corner.name: corner.spef for corner in config.corners})
+        self.routed: Path | None = None
+        self.round_rows: list[rounds.RoundRow] = []
+        self.rounds_done = 0
+        self.round_nets: dict[int, list[str]] = {}
         self.rerouted: set[str] = set()
+        self.moved: set[str] = set()
+        self.limit_um = None
+        self.start_wirelength_um = None
+        self.end_wirelength_um = None
 
     def load(self, parasitics: bool = True):
         self.progress.enter("load")
@@ -587,6 +618,10 @@ class Pass:
             self.progress.say(f"{name}: setup WNS {summary['setup_wns_ps']:.2f} ps, TNS {summary['setup_tns_ps']:.2f} ps, "
                               f"hold WNS {summary['hold_wns_ps']:.2f} ps, violations {counts}")
         self.leakage_before = report.leakage_by_corner(session.library, session.design, self.config.corners)
+        patterns = self.config.options.hold_buffers
+        self.hold_buffers = {name for name in session.design.instances
+                             if any(fnmatchcase(plain(name), pattern) for pattern in patterns)}
+        self.progress.say(f"{len(self.hold_buffers)} hold buffers match {' '.join(patterns) or 'no pattern'}")
         return figures
 
     def classify(self, physical: bool):
@@ -597,106 +632,240 @@ class Pass:
         session.rescore(vt + moves + [row for row in excluded if row.move != "none"])
         return vt, moves, excluded
 
-    def physical_stage(self, moves: list[Candidate], replayed: bool = False):
+    def physical_module(self):
         try:
             from legrandite import physical
         except ImportError:
             raise ToolError("the physical stage is not in this build; run with --no-route") from None
-        config, session = self.config, self.session
-        guard, limit_um = noise_limits(config)
+        return physical
 
-        # Choose the moves
+    def physical_stage(self, moves: list[Candidate]):
+        physical = self.physical_module()
+        config, session, options = self.config, self.session, self.config.options
+        guard, self.limit_um = noise_limits(config)
+
+        # Cut the die into strips
         self.progress.enter("physical selection")
         self.progress.say(f"physical guard {guard:.3f} ps" +
-                          (f", wirelength limit {limit_um:.3f} um" if limit_um is not None else ""))
+                          (f", wirelength limit {self.limit_um:.3f} um" if self.limit_um is not None else ""))
+        regions = Regions(session.die(), options.regions, session.design, session.library)
+        first = regions.strips[0]
+        self.progress.say(f"{len(regions.strips)} strips across {first.axis}, {first.high_um - first.low_um:.2f} um "
+                          f"each; {len(moves)} physical candidates")
+        budget = rounds.Budget(options.reroute_minutes, options.physical_minutes)
+        offset = self.rounds_done
+        exhausted: set[int] = set()
+        self.moved = set()
+
+        def select(number):
+            return self.select_round(offset + number, moves, regions, guard, exhausted)
+
+        def verify(number, selection):
+            row = self.verify_round(offset + number, selection, physical)
+            self.round_rows.append(row)
+            rounds.write_tsv(self.out / "rounds.tsv", self.round_rows)
+            return row
+
+        found, reason = rounds.run_stage(budget, select, verify)
+        for number, row in enumerate(found, start=offset + 1):
+            row.round = number
+        self.round_rows = [row for row in self.round_rows if row.round <= offset] + found
+        self.rounds_done = offset + len([row for row in found if row.outcome != "empty"])
+        rounds.write_tsv(self.out / "rounds.tsv", self.round_rows)
+
+        # Moves on an instance that another kept move changed share all its nets
+        for candidate in moves:
+            if candidate.instance in self.moved and candidate.state == "left" and candidate.reason == "not_reached":
+                candidate.decide("left", "shared_net")
+        self.merge(moves, stage="physical")
+        verified = [row for row in found if row.outcome == "verified"]
+        untried = sum(1 for candidate in moves if candidate.state == "left" and candidate.reason == "not_reached")
+        ending = "the budget would not hold another round" if reason == "budget" else "a round selected nothing"
+        self.progress.say(f"physical stage ends after {len(found)} rounds, {len(verified)} verified: {ending}; "
+                          f"{untried} candidates not reached; route {budget.route_used_s:.0f} s, "
+                          f"tool {budget.tool_used_s:.0f} s")
+        self.notes.append(f"physical stage: {len(found)} rounds, {len(verified)} verified, ended as {ending}")
+        self.note_wirelength()
+        self.write_stage("physical")
+
+    def untried(self, candidate: Candidate) -> bool:
+        # A candidate is tried once a round decides it: applied, backed out, or refused by a floor or as
+        # near_bar. A shared_net refusal holds for its own round only, so such a move stays in the pool.
+        return (candidate.state == "left" and candidate.reason in ("not_reached", "shared_net")
+                and candidate.instance not in self.moved and candidate.instance in self.session.design.instances)
+
+    def select_round(self, number: int, moves: list[Candidate], regions: "Regions", guard: float,
+                     exhausted: set[int]):
+        """Greedy selection of one round in the strip with the most untried savings. A strip that yields no
+        move has every candidate marked tried, and the next strip is taken within the same selection."""
+        config, session = self.config, self.session
+        self.progress.enter("physical selection")
+        session.round = number
+        session.entry_figures = session.measure()
         endpoints = sorted({pin for entry in session.start_figures.values() for pin in entry.endpoints})
         reach = Reach(session.library, session.connectivity, endpoints, session.clock_nets,
                       config.options.noise_radius_um)
         rules = PhysicalRules(session, reach, guard)
         session.physical = rules
-        kind = ReplayStage if replayed else Stage
-        stage = kind(session, "physical", rules.floors, guard, config.options.batch_nets)
-        # Every candidate keeps its report row, those outside the net set too.
-        candidates = moves
-        if not replayed:
-            moves = self.inside_net_set(moves)
-            stage.total_nets = config.options.rerouted_nets
-        stage.run(moves)
-        self.merge(candidates, stage="physical")
-        applied = [candidate for candidate in moves if candidate.state == "applied"]
-        self.progress.say(f"{len(applied)} moves chosen, {stage.back_outs} backed out, "
-                          f"{len(rules.reached)} endpoints within reach")
-        if not applied:
-            return
+        pool = [candidate for candidate in moves if self.untried(candidate) and id(candidate) not in exhausted]
+        while True:
+            index = regions.choose(pool)
+            if index is None:
+                self.progress.say(f"round {number}: no strip has an untried move that saves leakage")
+                return None
 
-        # A pass after a replay routes on top of the replayed moves' wiring.
-        start = self.physical_result.odb if self.physical_result else config.design.odb or config.design.def_file
-        self.ecos += 1
-        folder = self.out / f"eco{self.ecos}"
+            # Judge the strip's moves again on the netlist that earlier rounds left
+            inside = []
+            context = session.context()
+            for candidate in pool:
+                if regions.index(candidate) != index:
+                    continue
+                instance = session.design.instances[candidate.instance]
+                block = classify._physical_reason(candidate, instance, session.connectivity, context, session.library)
+                if block:
+                    candidate.decide("left", block)
+                    exhausted.add(id(candidate))
+                else:
+                    inside.append(candidate)
+            saving = sum(max(candidate.saved_nw, 0.0) for candidate in inside)
+            self.progress.say(f"round {number}: strip {regions.region(index)}, {len(inside)} untried moves "
+                              f"saving {saving:.3f} nW")
+            session.refresh(inside)
+            stage = Stage(session, "physical", rules.floors, guard, config.options.batch_nets)
+            stage.total_nets = config.options.round_nets
+            stage.run(inside)
+            applied = [candidate for candidate in inside if candidate.state == "applied"]
+            if applied:
+                nets = {net for candidate in applied for net in candidate.nets}
+                self.progress.say(f"round {number}: {len(applied)} moves on {len(nets)} nets, "
+                                  f"{stage.back_outs} backed out in selection")
+                return Selection(regions.region(index), applied, stage)
+            exhausted.update(id(candidate) for candidate in inside)
+            pool = [candidate for candidate in pool if id(candidate) not in exhausted]
+            self.progress.say(f"round {number}: strip {index} yields no move")
+
+    def verify_round(self, number: int, selection: "Selection", physical) -> rounds.RoundRow:
+        """Routes, checks, extracts and re-times one round from the last verified state, and keeps or drops it."""
+        config, session = self.config, self.session
+        live = list(selection.moves)
+        folder = self.out / "eco" / f"round{number}"
+        folder.mkdir(parents=True, exist_ok=True)
         log = folder / "eco.log"
         protected = session.clock_nets | session.dont_touch_nets
-        reference = physical.snapshot(config, start, folder / "reference", log)
-        # Route, extract and re-time; one back-out round gets a second route
-        verify_floors = timing.vt_floors(session.start_figures, session.start_figures, config.options)
+        floors = timing.vt_floors(session.start_figures, session.start_figures, config.options)
+        spent = {"route": 0.0, "tool": 0.0}
+        nets = 0
+
+        def row(outcome: str, kept: int) -> rounds.RoundRow:
+            return rounds.RoundRow(number, selection.region, len(selection.moves), kept, len(selection.moves) - kept,
+                                   nets, spent["route"], spent["tool"], outcome)
+
         for attempt in (1, 2):
             self.progress.enter("eco route")
-            live = [candidate for candidate in applied if candidate.state == "applied"]
-            if not live:
-                self.notes.append("every physical move was backed out after routing")
-                return
-            result = physical.run_eco(config, start, [candidate.change for candidate in live],
-                                      folder / f"round{attempt}", log, protected=protected, reference=reference)
-            self.record_route(result, attempt)
+            began = time.monotonic()
+            if self.base.reference is None:
+                # One snapshot of the start serves the whole stage: each verified round's own wiring dump
+                # becomes the held-net reference of the next, and the start's markers are carried along.
+                self.base.reference = physical.snapshot(config, self.base.odb, self.out / "eco" / "reference", log)
+                self.start_wirelength_um = self.base.reference.wiring.wirelength_um
+            result = physical.run_eco(config, self.base.odb, [candidate.change for candidate in live],
+                                      folder / f"route{attempt}", log, protected=protected,
+                                      reference=self.base.reference)
+            spent["route"] += time.monotonic() - began
+            self.record_route(result, number, attempt)
+            nets = len(set(result.routed) | set(result.removed))
             if not result.ok:
-                self.drop_physical(live, f"route: {result.reason}")
-                return
+                return self.drop_round(number, live, f"route: {result.reason}", None, spent, row)
 
             self.progress.enter("extraction")
-            spefs = self.extract(physical, result.odb, folder / f"round{attempt}")
+            began = time.monotonic()
+            spefs = self.extract(physical, result.odb, folder / f"route{attempt}")
             self.read_parasitics(spefs)
-            self.progress.say(f"workers read the parasitics of round {attempt}")
-            figures = session.measure()
-            failing = session.violations(figures, verify_floors)
+            failing = session.violations(session.measure(), floors)
+            spent["tool"] += time.monotonic() - began
+            if attempt == 1 and number in rounds_to_drop():
+                return self.drop_round(number, live, DROP_ROUND_VARIABLE, None, spent, row)
             if not failing:
-                self.physical_result = result
-                self.spefs = spefs
-                self.rerouted |= set(result.routed) | set(result.removed)
-                growth = result.wirelength_um - result.start_wirelength_um
-                self.progress.say(f"physical stage stands: {len(live)} moves, wirelength "
-                                  f"{result.start_wirelength_um:.1f} -> {result.wirelength_um:.1f} um")
-                self.notes.append(f"routed wirelength {result.start_wirelength_um:.3f} -> {result.wirelength_um:.3f} um "
-                                  f"({growth:+.3f} um)")
-                if limit_um is not None and growth > max(limit_um, 0.0):
-                    self.notes.append(f"wirelength growth {growth:.3f} um is past the noise report's limit of "
-                                      f"{limit_um:.3f} um, which was measured on other nets")
-                self.write_physical_stage()
-                return
+                self.keep_round(number, live, result, spefs)
+                self.progress.say(f"round {number} verified: {len(live)} moves kept, {nets} nets rerouted "
+                                  f"(route {spent['route']:.0f} s)")
+                return row("verified", len(live))
             if attempt == 2:
-                self.drop_physical(live, f"timing after the second route: {_violation(failing[0])}", failing[0])
-                return
-            self.progress.say(f"{len(failing)} floors broken after routing, first {_violation(failing[0])}")
-            blamed = stage.blame(failing, live)
+                return self.drop_round(number, live, f"timing after the back-out route: {_violation(failing[0])}",
+                                       failing[0], spent, row)
+
+            # Back out the moves on failing paths and route the rest again
+            began = time.monotonic()
+            self.progress.say(f"round {number}: {len(failing)} floors broken after routing, first "
+                              f"{_violation(failing[0])}")
+            blamed = selection.stage.blame(failing, live)
             session.undo([candidate for candidate, _ in blamed])
             for candidate, violation in blamed:
+                live.remove(candidate)
                 candidate.decide("backed_out", f"backed_out_{violation.check}", violation.scenario, violation.slack_ps)
                 session.record_back_out(candidate, violation)
-            self.progress.say(f"{len(blamed)} moves backed out; routing again")
+            if not live:
+                self.read_parasitics(self.base.spefs)
+                spent["tool"] += time.monotonic() - began
+                self.progress.say(f"round {number}: every move backed out; workers read the last verified "
+                                  "parasitics again")
+                self.notes.append(f"round {number}: every move backed out after extraction")
+                return row("dropped: every move backed out after extraction", 0)
+            spent["tool"] += time.monotonic() - began
+            self.progress.say(f"round {number}: {len(blamed)} moves backed out; routing again")
 
-    def inside_net_set(self, moves: list[Candidate]) -> list[Candidate]:
-        """Leaves alone the moves that would touch a net outside the noise run's net set."""
-        if self.config.options.net_set is None:
-            return moves
-        from legrandite import noise
-        allowed = {plain(net) for net in noise.read_nets(self.config.options.net_set)}
-        inside = []
-        for candidate in moves:
-            if {plain(net) for net in candidate.nets} <= allowed:
-                inside.append(candidate)
-            else:
-                candidate.decide("left", "outside_net_set")
-        self.progress.say(f"{len(inside)} of {len(moves)} physical moves touch only the {len(allowed)} nets "
-                          f"of {self.config.options.net_set}")
-        return inside
+    def drop_round(self, number: int, live: list[Candidate], reason: str, violation, spent: dict, row):
+        """Backs out a round's moves and returns the workers to the last verified round's parasitics."""
+        began = time.monotonic()
+        reason = " ".join(reason.split())
+        self.progress.say(f"round {number} dropped: {reason}")
+        self.notes.append(f"round {number} dropped: {reason}")
+        session = self.session
+        session.undo(live)
+        failure = Failure("route")
+        if violation is not None:
+            failure = Failure(violation.check, violation.scenario, violation.endpoint, violation.slack_ps)
+        for candidate in live:
+            candidate.decide("backed_out", "round_dropped", violation.scenario if violation else None,
+                             violation.slack_ps if violation else None)
+            session.changes.back_out(candidate.change, failure)
+        self.read_parasitics(self.base.spefs)
+        session.changes.write(self.out / "changes_physical.tcl")
+        spent["tool"] += time.monotonic() - began
+        self.progress.say(f"{len(live)} moves backed out; workers read the parasitics of "
+                          f"{'round ' + self.base.odb.parent.name if self.routed else 'the start'} again")
+        return row(f"dropped: {reason}", 0)
+
+    def keep_round(self, number: int, live: list[Candidate], result, spefs: dict[str, Path]):
+        """Writes rounds/N and makes the round the base of the next one."""
+        physical = self.physical_module()
+        self.progress.enter("round files")
+        folder = self.out / "rounds" / str(number)
+        folder.mkdir(parents=True, exist_ok=True)
+        kept = {}
+        for corner, path in spefs.items():
+            kept[corner] = Path(shutil.move(path, folder / f"{corner}.spef"))
+        self.write_routed(result.odb, folder / "round", name=f"round{number}")
+        self.session.changes.write(folder / "changes.tcl")
+        nets = sorted(set(result.routed) | set(result.removed))
+        (folder / "rerouted_nets.txt").write_text("".join(f"{net}\n" for net in nets))
+        self.base = Base(folder / "round.odb", kept,
+                         physical.Snapshot(folder / "round.odb", result.snapshot.wiring, result.snapshot.markers))
+        self.routed = folder / "round.odb"
+        self.end_wirelength_um = result.wirelength_um
+        self.rerouted |= set(nets)
+        self.round_nets[number] = nets
+        self.moved |= {candidate.instance for candidate in live}
+
+    def note_wirelength(self):
+        if self.end_wirelength_um is None or self.start_wirelength_um is None:
+            return
+        growth = self.end_wirelength_um - self.start_wirelength_um
+        self.notes.append(f"routed wirelength {self.start_wirelength_um:.3f} -> {self.end_wirelength_um:.3f} um "
+                          f"({growth:+.3f} um)")
+        if self.limit_um is not None and growth > max(self.limit_um, 0.0):
+            self.notes.append(f"wirelength growth {growth:.3f} um is past the noise report's limit of "
+                              f"{self.limit_um:.3f} um, which was measured on other nets")
 
     def extract(self, physical, odb: Path, folder: Path) -> dict[str, Path]:
         with ThreadPoolExecutor(max_workers=min(4, len(self.config.corners))) as executor:
@@ -713,35 +882,14 @@ class Pass:
         for job in jobs:
             job.result()
 
-    def record_route(self, result, attempt: int):
-        """Notes each route check of an ECO round for the summary."""
-        for number, check in enumerate(result.checks, 1):
+    def record_route(self, result, number: int, attempt: int):
+        """Notes each route check of a round for the summary."""
+        for index, check in enumerate(result.checks, 1):
             faults = check.faults()
             text = "clean" if check.ok else f"{len(faults)} faults, first: {faults[0]}"
-            self.notes.append(f"round {attempt} route {number}: {text}")
+            self.notes.append(f"round {number} route {attempt} check {index}: {text}")
         seconds = ", ".join(f"{step} {value:.0f} s" for step, value in result.seconds.items())
-        self.notes.append(f"round {attempt} times: {seconds}")
-
-    def drop_physical(self, live: list[Candidate], reason: str, violation=None):
-        """Undoes every physical move and returns the workers to the start's wiring."""
-        self.progress.say(f"physical stage dropped: {reason}")
-        self.notes.append(f"physical stage dropped: {reason}")
-        session = self.session
-        session.undo(live)
-        failure = Failure("route")
-        if violation is not None:
-            failure = Failure(violation.check, violation.scenario, violation.endpoint, violation.slack_ps)
-        for candidate in live:
-            candidate.decide("backed_out", "stage_dropped", failure.scenario if violation else None, failure.slack_ps)
-            session.changes.back_out(candidate.change, failure)
-        self.read_parasitics(self.spefs)
-        self.progress.say(f"{len(live)} moves backed out; workers read the start's parasitics again")
-        session.changes.write(self.out / "changes_physical.tcl")
-
-    def write_physical_stage(self):
-        self.progress.say("writing the physical stage database and change list")
-        self.write_layout(self.out / "stage_physical")
-        self.session.changes.write(self.out / "changes_physical.tcl")
+        self.notes.append(f"round {number} route {attempt} times: {seconds}")
 
     def vt_stage(self):
         session = self.session
@@ -779,13 +927,17 @@ class Pass:
         self.session.changes.write(self.out / f"changes_{stage}.tcl")
 
     def write_layout(self, prefix: Path):
-        """Writes the workers' netlist, or the routed physical result with the later swaps on it."""
-        if self.physical_result is None:
+        """Writes the workers' netlist, or the last verified round with the later swaps on it."""
+        if self.routed is None:
             self.session.write(prefix)
             return
         swaps = [change for change in self.session.changes.live() if change.stage == "vt"]
+        self.write_routed(self.routed, prefix, swaps)
+
+    def write_routed(self, odb: Path, prefix: Path, swaps=(), name: str | None = None):
+        """Writes a routed database with Vt swaps on it and its free sites filled, as .odb, .def and .v."""
         pairs = " ".join(f"{tcl_word(change.instance)} {tcl_word(change.to_master)}" for change in swaps)
-        script = (f"read_db {tcl_word(str(self.physical_result.odb))}\n"
+        script = (f"read_db {tcl_word(str(odb))}\n"
                   f"foreach {{name target}} {{{pairs}}} {{\n"
                   "  set inst [[ord::get_db_block] findInst $name]\n"
                   "  set master [[ord::get_db] findMaster $target]\n"
@@ -802,7 +954,7 @@ class Pass:
                   "lg::eco::connect_fillers [ord::get_db_block]\n"
                   f"write_db {tcl_word(str(prefix))}.odb\nwrite_def {tcl_word(str(prefix))}.def\n"
                   f"write_verilog {tcl_word(str(prefix))}.v\nputs WRITTEN\n")
-        run_openroad(self.out / "logs", prefix.name, script)
+        run_openroad(self.out / "logs", name or prefix.name, script)
 
     def finish(self):
         self.progress.enter("write")
@@ -812,7 +964,7 @@ class Pass:
         live = session.measure()
         self.write_layout(self.out / "result")
         session.changes.write(self.out / "changes.tcl")
-        (self.out / "rerouted_nets.txt").write_text("".join(f"{net}\n" for net in sorted(self.rerouted)))
+        self.write_rounds()
         leakage_after = report.leakage_by_corner(session.library, session.design, self.config.corners)
         report.write_tsv(self.out / "report.tsv", self.rows)
         if self.replay_lines:
@@ -843,6 +995,7 @@ class Pass:
             worker_peaks_mb=session.worker_peaks,
             result=result,
             notes=self.notes,
+            hold_buffers=self.hold_buffers,
         )
         report.write_summary(self.out / "summary.txt", summary)
         typical = self.config.typical.name
@@ -851,9 +1004,19 @@ class Pass:
         self.progress.say(f"leakage at {typical}: {before:.3f} -> {after:.3f} nW ({saved:.2f}% saved); {result}")
         return 0 if not failing else 1
 
+    def write_rounds(self):
+        """Writes rounds.tsv, the union of the verified rounds' nets and the nets of the largest one."""
+        rounds.write_tsv(self.out / "rounds.tsv", self.round_rows)
+        (self.out / "rerouted_nets.txt").write_text("".join(f"{net}\n" for net in sorted(self.rerouted)))
+        largest = []
+        for number in sorted(self.round_nets):
+            if len(self.round_nets[number]) > len(largest):
+                largest = self.round_nets[number]
+        (self.out / "largest_round_nets.txt").write_text("".join(f"{net}\n" for net in largest))
+
     def fresh_figures(self, odb: Path) -> dict[str, timing.StartFigures]:
         pool = workers.Pool(self.session.scenarios, self.config, self.out / "logs" / "result", odb=odb,
-                            spefs=self.spefs)
+                            spefs=self.base.spefs)
         try:
             with self.session.timed("fresh result timing"):
                 texts = pool.broadcast("lg::summary\nlg::endpoints\nlg::electrical")
@@ -874,7 +1037,9 @@ class Pass:
             self.merge(excluded, stage="physical")
             if self.route and moves:
                 self.physical_stage(moves)
-            elif not self.route:
+            elif self.route:
+                self.notes.append("physical stage not run: no physical candidate")
+            else:
                 self.notes.append("physical stage not run (--no-route or options.physical = false)")
             self.vt_stage()
             return self.finish()
@@ -885,21 +1050,33 @@ class Pass:
         self.progress.enter("replay")
         session = self.session
         listed = changelist.parse(path)
-        excluded = self.exclusions()
-        shadow = Connectivity(copy.deepcopy(session.design))
-        lines = replayer.plan(listed, session.library, shadow, excluded)
+        lines = replayer.plan(listed, session.library, Connectivity(copy.deepcopy(session.design)), self.exclusions())
         self.replay_lines = lines
-        counts = {}
-        for line in lines:
-            counts[line.outcome] = counts.get(line.outcome, 0) + 1
-        self.progress.say(", ".join(f"{count} {outcome}" for outcome, count in sorted(counts.items())))
+        self.progress.say(_outcome_counts(lines))
 
-        # Apply what still applies, guarded like new moves
-        forced = replayer.candidates(lines, session.library, session.design)
-        physical = [candidate for candidate in forced if candidate.physical]
-        vt = [candidate for candidate in forced if not candidate.physical]
-        if physical:
-            self.physical_stage(physical, replayed=True)
+        # Replay the physical lines round by round, each routed and verified on its own
+        groups = replayer.by_round(lines)
+        if self.route and any(line.outcome == replayer.APPLIES for _, group in groups for line in group):
+            physical = self.physical_module()
+            guard, self.limit_um = noise_limits(self.config)
+            for recorded, group in groups:
+                self.replan(listed, group)
+                applying = [line for line in group if line.outcome == replayer.APPLIES]
+                if not applying:
+                    self.progress.say(f"recorded round {recorded}: no line applies")
+                    continue
+                self.replay_round(recorded, applying, guard, physical)
+            self.note_wirelength()
+        elif groups:
+            for _, group in groups:
+                for line in group:
+                    if line.outcome == replayer.APPLIES:
+                        line.outcome, line.detail = "not_reached", "physical lines are not replayed without a route"
+
+        # Then the Vt lines, on the parasitics that now stand
+        swaps = [line for line in lines if line.change.stage == "vt"]
+        self.replan(listed, swaps)
+        vt = replayer.candidates(swaps, session.library, session.design)
         if vt:
             self.progress.enter("replay swaps")
             session.entry_figures = session.measure()
@@ -910,7 +1087,50 @@ class Pass:
             stage.run(vt)
             self.merge(vt, stage="vt")
             self.progress.say(f"{len(stage.applied)} replayed swaps kept, {stage.back_outs} backed out")
+        self.progress.say(_outcome_counts(lines))
         self.write_stage("replay")
+
+    def replan(self, listed, group: list):
+        """Judges a group of lines again on the netlist as it now stands, since an earlier replayed round
+        may have been dropped."""
+        session = self.session
+        subset = changelist.ChangeList(listed.start, listed.start_sha256, [line.change for line in group])
+        fresh = replayer.plan(subset, session.library, Connectivity(copy.deepcopy(session.design)), self.exclusions())
+        for line, again in zip(group, fresh):
+            line.outcome, line.target, line.detail = again.outcome, again.target, again.detail
+
+    def replay_round(self, recorded: int, applying: list, guard: float, physical):
+        session = self.session
+        number = self.rounds_done + 1
+        session.round = number
+        self.progress.enter("physical selection")
+        began = time.monotonic()
+        session.entry_figures = session.measure()
+        endpoints = sorted({pin for entry in session.start_figures.values() for pin in entry.endpoints})
+        reach = Reach(session.library, session.connectivity, endpoints, session.clock_nets,
+                      self.config.options.noise_radius_um)
+        rules = PhysicalRules(session, reach, guard)
+        session.physical = rules
+        forced = replayer.candidates(applying, session.library, session.design)
+        session.refresh(forced)
+        stage = ReplayStage(session, "physical", rules.floors, guard, self.config.options.batch_nets)
+        stage.run(forced)
+        applied = [candidate for candidate in forced if candidate.state == "applied"]
+        selection = Selection(f"replay {recorded}", applied, stage)
+        self.progress.say(f"recorded round {recorded} as round {number}: {len(applied)} of {len(forced)} lines "
+                          f"applied, {stage.back_outs} backed out in selection")
+        seconds = time.monotonic() - began
+        row = rounds.RoundRow(number, selection.region, 0, 0, 0, 0, 0.0, 0.0, "empty")
+        if applied:
+            row = self.verify_round(number, selection, physical)
+        self.rounds_done = number
+        row.tool_s += seconds
+        self.round_rows.append(row)
+        rounds.write_tsv(self.out / "rounds.tsv", self.round_rows)
+        for line, candidate in zip(applying, forced):
+            if candidate.reason == "round_dropped":
+                line.outcome, line.detail = "round_dropped", row.outcome
+        self.merge(forced, stage="physical")
 
     def exclusions(self) -> dict[str, str]:
         session = self.session
@@ -922,6 +1142,77 @@ class Pass:
             if reason and reason != "untimed":
                 excluded[name] = reason
         return excluded
+
+
+@dataclass
+class Base:
+    """The last verified state: the database that the next round routes from, its parasitics, and the
+    wiring and markers that its route check compares with."""
+    odb: Path
+    spefs: dict[str, Path]
+    reference: object | None = None
+
+
+@dataclass
+class Selection:
+    region: str
+    moves: list[Candidate]
+    stage: Stage
+
+
+class Regions:
+    """The strips of the die, and the strip of each candidate by the centre of its instance."""
+
+    def __init__(self, die, count: int, design, library):
+        self.die = die
+        self.strips = rounds.strips(die, count)
+        self.design = design
+        self.library = library
+        self.known: dict[str, int] = {}
+
+    def index(self, candidate: Candidate) -> int:
+        name = candidate.instance
+        if name not in self.known:
+            instance = self.design.instances[name]
+            master = self.library.masters.get(instance.master)
+            width = master.width if master and master.width else 0.0
+            height = master.height if master and master.height else 0.0
+            x0, y0, x1, y1 = self.die
+            x = min(max(instance.x + width / 2, x0), x1)
+            y = min(max(instance.y + height / 2, y0), y1)
+            self.known[name] = rounds.strip_of(self.strips, x, y)
+        return self.known[name]
+
+    def savings(self, pool: list[Candidate]) -> dict[int, float]:
+        totals = {strip.index: 0.0 for strip in self.strips}
+        for candidate in pool:
+            totals[self.index(candidate)] += max(candidate.saved_nw, 0.0)
+        return totals
+
+    def choose(self, pool: list[Candidate]) -> int | None:
+        return rounds.choose_strip(self.savings(pool))
+
+    def region(self, index: int) -> str:
+        return self.strips[index].text()
+
+
+def rounds_to_drop() -> set[int]:
+    # Names rounds ("N" or "N,M") that fail after their first extraction as though a floor broke with no
+    # move to blame, so that tests can force a dropped round. Never set in production.
+    text = os.environ.get(DROP_ROUND_VARIABLE, "").strip()
+    if not text:
+        return set()
+    words = [word.strip() for word in text.split(",")]
+    if not all(word.isdigit() for word in words):
+        raise ToolError(f"{DROP_ROUND_VARIABLE}={text}: give round numbers separated by commas")
+    return {int(word) for word in words}
+
+
+def _outcome_counts(lines) -> str:
+    counts = {}
+    for line in lines:
+        counts[line.outcome] = counts.get(line.outcome, 0) + 1
+    return ", ".join(f"{count} {outcome}" for outcome, count in sorted(counts.items())) or "no line"
 
 
 class PhysicalRules:
@@ -940,7 +1231,7 @@ class PhysicalRules:
 
     def refusal(self, candidate: Candidate, used_nets: set[str]):
         nets = set(candidate.nets)
-        # One move to a net per stage keeps every back-out independent of the others.
+        # One move to a net per round keeps every back-out independent of the others.
         if nets & (self.touched | used_nets):
             return "shared_net", None, None
         reached = self.reach.endpoints(sorted(nets))

@@ -139,6 +139,15 @@ def _follow(line: Line, library, connectivity):
     connectivity.remove_buffer(change.instance, inputs[0], outputs[0])
 
 
+def by_round(lines: list[Line]) -> list[tuple[int, list[Line]]]:
+    """The physical lines by their recorded round, rounds ascending and lines in list order."""
+    groups: dict[int, list[Line]] = {}
+    for line in lines:
+        if line.change.stage == "physical":
+            groups.setdefault(line.change.round, []).append(line)
+    return sorted(groups.items())
+
+
 def candidates(lines: list[Line], library, design) -> list[Candidate]:
     """Turns the lines that apply into candidates, in file order, for guarded application."""
     result = []

@@ -10,6 +10,7 @@ from pathlib import Path
 COLUMNS = ("instance", "master", "move", "target", "state", "reason", "leakage_saved_nw",
            "worst_scenario", "slack_ps")
 MOVES = ("vt", "downsize", "remove_buffer")
+PHYSICAL_MOVES = ("downsize", "remove_buffer")
 FIGURES = (("setup_wns_ps", "setup WNS (ps)"), ("setup_tns_ps", "setup TNS (ps)"),
            ("hold_wns_ps", "hold WNS (ps)"), ("hold_tns_ps", "hold TNS (ps)"),
            ("setup_viol", "setup violations"), ("hold_viol", "hold violations"),
@@ -94,6 +95,7 @@ class Summary:
     worker_peaks_mb: dict[str, float]
     result: str
     notes: list[str] = field(default_factory=list)
+    hold_buffers: set[str] = field(default_factory=set)
 
 
 def write_summary(path: Path, summary: Summary):
@@ -136,6 +138,18 @@ def write_summary(path: Path, summary: Summary):
     for reason, count in sorted(reasons.items(), key=lambda item: (-item[1], item[0])):
         lines.append(f"{reason:18} {count:8d}")
 
+    lines += ["", "hold buffers"]
+    for reason, count in _counted(hold_buffer_reasons(summary.rows, summary.hold_buffers)):
+        lines.append(f"  {reason} {count}")
+
+    lines += ["", "physical candidates left alone"]
+    left = [row for row in summary.rows if row.move in PHYSICAL_MOVES and row.state == "left"]
+    held = Counter()
+    for row in left:
+        held[row.reason] += max(row.saved_nw, 0.0)
+    for reason, count in _counted(row.reason for row in left):
+        lines.append(f"  {reason} {count} {held[reason]:.3f} nW")
+
     lines += ["", "Time per step (s)", ""]
     for step, seconds in summary.clock.steps:
         lines.append(f"{step:24} {seconds:9.1f}")
@@ -155,6 +169,25 @@ def write_summary(path: Path, summary: Summary):
     scratch = Path(str(path) + ".part")
     scratch.write_text("\n".join(lines) + "\n")
     os.replace(scratch, path)
+
+
+def hold_buffer_reasons(rows, names: set[str]) -> list[str]:
+    """One reason for each hold buffer of the start: an applied move's, else that of its removal, its
+    downsize, its Vt swap or its exclusion, in that order."""
+    order = {"remove_buffer": 0, "downsize": 1, "vt": 2, "none": 3}
+    found = {}
+    for row in rows:
+        if row.instance not in names:
+            continue
+        rank = (row.state != "applied", order.get(row.move, 4))
+        if row.instance not in found or rank < found[row.instance][0]:
+            found[row.instance] = (rank, row.reason)
+    # A replay without a pass classifies nothing, and its other hold buffers were never tried.
+    return [reason for _, reason in found.values()] + ["not_reached"] * len(set(names) - set(found))
+
+
+def _counted(items) -> list[tuple[str, int]]:
+    return sorted(Counter(items).items(), key=lambda item: (-item[1], item[0]))
 
 
 def _figure(value) -> str:

@@ -18,7 +18,7 @@ def plain(name: str) -> str:
 
 
 class Stage:
-    """One selection stage: the Vt stage, or the selection half of the physical stage."""
+    """One selection stage: the Vt stage, or the selection of one round of the physical stage."""
 
     def __init__(self, session, name: str, floors, guard_ps: float, limit: int):
         self.session = session
@@ -27,7 +27,7 @@ class Stage:
         self.guard_ps = guard_ps
         self.limit = limit
         self.applied: list[Candidate] = []
-        # the most nets that the stage may touch in all, or None
+        # the most nets that the round may touch in all, or None
         self.total_nets: int | None = None
         self.batches = 0
         self.back_outs = 0
@@ -118,12 +118,6 @@ class Stage:
                 # Only the head of the queue is timed afresh; the rest is refreshed as it comes up.
                 pending.sort(key=lambda candidate: -candidate.score)
                 self.session.refresh(pending[:REFRESH_BATCHES * self.limit])
-
-        # Moves that no longer fit the stage's net budget
-        if self.total_nets is not None:
-            for candidate in pending:
-                if candidate.state == "left" and candidate.reason == "not_reached":
-                    candidate.decide("left", "net_budget")
         return self.applied
 
     def settle(self, batch: list[Candidate]) -> list[Candidate]:

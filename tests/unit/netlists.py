@@ -10,8 +10,8 @@ EXCLUSIONS = {"dont_touch", "dont_touch_net", "clock_tree", "clock_pin", "tie", 
               "port_buffer", "no_lower_leakage", "dont_use_only", "untimed"}
 REASONS = EXCLUSIONS | {"applied", "guard_setup", "guard_hold", "guard_tns", "guard_slew", "guard_cap",
                         "guard_fanout", "near_bar", "backed_out_setup", "backed_out_hold", "backed_out_tns",
-                        "backed_out_slew", "backed_out_cap", "backed_out_route", "stage_dropped", "not_reached",
-                        "outside_net_set", "net_budget", "shared_net"}
+                        "backed_out_slew", "backed_out_cap", "backed_out_route", "round_dropped", "shared_net",
+                        "not_reached"}
 
 
 def build(cells: dict, nets: dict, placed: dict | None = None, dont_touch=(), dont_touch_nets=(), signal=None):

@@ -120,7 +120,7 @@ def test_good_database_reads(tmp_path):
     from legrandite import config as configuration
     from legrandite import worker
 
-    config = configuration.load(mini_config(), optional=("noise_report", "net_set"))
+    config = configuration.load(mini_config(), optional=("noise_report",))
     worker.read_database(config, tmp_path / "logs")
     log = (tmp_path / "logs" / "read_database.log").read_text()
     progress(f"{config.design.odb.name} read alone: {len(log.splitlines())} log lines")
@@ -162,33 +162,47 @@ def test_missing_noise_report_on_the_command_line_exits_2(tmp_path):
 
 def test_relative_noise_report_counts_from_the_working_folder(tmp_path, monkeypatch):
     data = tiny_config(tmp_path)
-    data["options"] = {"noise_report": "absent_noise.txt", "net_set": "absent_nets.txt"}
+    data["options"] = {"noise_report": "absent_noise.txt"}
     config = write_config(tmp_path / "inputs" / "legrandite.toml", data)
     work = tmp_path / "work"
     (work / "noise").mkdir(parents=True)
     (work / "noise" / "noise.txt").write_text(NOISE_REPORT)
-    (work / "nets.txt").write_text("n1\n")
     monkeypatch.chdir(work)
 
-    arguments = cli.parser().parse_args(["recover", str(config), "--out", "out", "--noise", "noise/noise.txt",
-                                         "--nets", "nets.txt"])
+    arguments = cli.parser().parse_args(["recover", str(config), "--out", "out", "--noise", "noise/noise.txt"])
     options = cli.load_config(arguments).options
-    progress(f"noise report {options.noise_report}, net list {options.net_set}")
+    progress(f"noise report {options.noise_report}")
     assert options.noise_report == work / "noise" / "noise.txt"
-    assert options.net_set == work / "nets.txt"
+
+
+@pytest.mark.parametrize("command", ["recover", "replay"])
+def test_net_list_is_refused_by_recover_and_replay(tmp_path, command):
+    config = tiny_with(tmp_path)
+    (tmp_path / "inputs" / "nets.txt").write_text("n1\n")
+    result = run_outside(tmp_path, command, config, "--nets", tmp_path / "inputs" / "nets.txt")
+    assert_input_error(result, "--nets")
+    assert "unrecognized arguments: --nets" in result.stderr
+
+
+def test_noise_keeps_its_net_list(tmp_path):
+    nets = tmp_path / "nets.txt"
+    arguments = cli.parser().parse_args(["noise", "config.toml", "--nets", str(nets), "--out", "out"])
+    assert arguments.nets == nets
+    with pytest.raises(SystemExit) as caught:
+        cli.parser().parse_args(["noise", "config.toml", "--out", "out"])
+    assert caught.value.code == 2
 
 
 @pytest.mark.parametrize("command", ["check", "noise"])
 def test_unread_noise_report_may_be_missing(tmp_path, command):
     data = tiny_config(tmp_path)
-    data["options"] = {"noise_report": str(tmp_path / "not_yet" / "noise.txt"),
-                       "net_set": str(tmp_path / "not_yet" / "nets.txt")}
+    data["options"] = {"noise_report": str(tmp_path / "not_yet" / "noise.txt")}
     config = write_config(tmp_path / "inputs" / "legrandite.toml", data)
     arguments = cli.parser().parse_args([command, str(config), *map(str, command_arguments(
         command, tmp_path / "inputs", tmp_path / "out"))])
     options = cli.load_config(arguments).options
-    progress(f"{command}: noise report {options.noise_report}, net list {options.net_set}")
-    assert options.noise_report is None and options.net_set is None
+    progress(f"{command}: noise report {options.noise_report}")
+    assert options.noise_report is None
 
 
 @pytest.mark.parametrize("command", ["recover", "replay"])

@@ -12,8 +12,9 @@ from legrandite.errors import InputError
 
 SPEC_EXAMPLE = CASES / "changes_spec.tcl"
 WORD = r"(?:\{[^{}]*\}|\S+)"
-SWAP = re.compile(rf"^swap_master {WORD} -from {WORD} -to {WORD} -nets \{{.*\}} -stage (vt|physical)$")
-REMOVE = re.compile(rf"^remove_buffer {WORD} -master {WORD} -in {WORD} -out {WORD} -stage (vt|physical)$")
+STAGE = r"-stage (vt|physical -round [1-9][0-9]*)"
+SWAP = re.compile(rf"^swap_master {WORD} -from {WORD} -to {WORD} -nets \{{.*\}} {STAGE}$")
+REMOVE = re.compile(rf"^remove_buffer {WORD} -master {WORD} -in {WORD} -out {WORD} {STAGE}$")
 BACKED_OUT = re.compile(rf"^#backed_out (swap_master|remove_buffer) .* ;# \S+ {WORD} {WORD} \S+$")
 START = re.compile(r"^# start \S+ sha256 [0-9a-f]{64}$")
 SHA = "3f2a9c0e5b7d41a8c6e2f09b1d3a7c5e8f0b2d4a6c8e0f1a3b5c7d9e1f2a4b6c"
@@ -25,7 +26,7 @@ def move(change: Change) -> tuple:
     if failure is not None:
         figure = (failure.check, failure.scenario, failure.endpoint,
                   None if failure.slack_ps is None else round(failure.slack_ps, 3))
-    return (change.kind, change.instance, change.stage, change.from_master, change.to_master,
+    return (change.kind, change.instance, change.stage, change.round, change.from_master, change.to_master,
             [tuple(pair) for pair in change.nets], change.in_net, change.out_net, figure)
 
 
@@ -60,14 +61,14 @@ def test_specification_example_parses():
     assert str(parsed.start).endswith("build/imgpipe/start/6_final.odb")
     assert parsed.start_sha256 == SHA
     assert moves(parsed) == [
-        ("swap_master", "u_core/u_smooth/_1234_", "vt", "NAND2x1_ASAP7_75t_SL", "NAND2x1_ASAP7_75t_R",
+        ("swap_master", "u_core/u_smooth/_1234_", "vt", None, "NAND2x1_ASAP7_75t_SL", "NAND2x1_ASAP7_75t_R",
          [("A", "n1"), ("B", "n2"), ("Y", "n3")], None, None, None),
-        ("swap_master", "u_core/_2001_", "physical", "BUFx4_ASAP7_75t_L", "BUFx2_ASAP7_75t_L",
+        ("swap_master", "u_core/_2001_", "physical", 1, "BUFx4_ASAP7_75t_L", "BUFx2_ASAP7_75t_L",
          [("A", "n7"), ("Y", "n8")], None, None, None),
-        ("remove_buffer", "hold123", "physical", "BUFx2_ASAP7_75t_R", None, [], "net45", "net46", None),
-        ("swap_master", "u_core/_2002_", "physical", "INVx2_ASAP7_75t_SL", "INVx1_ASAP7_75t_SL",
+        ("remove_buffer", "hold123", "physical", 1, "BUFx2_ASAP7_75t_R", None, [], "net45", "net46", None),
+        ("swap_master", "u_core/_2002_", "physical", 2, "INVx2_ASAP7_75t_SL", "INVx1_ASAP7_75t_SL",
          [("A", "n9"), ("Y", "n10")], None, None, ("hold", "func/FF", "u_core/r_reg/D", -2.1)),
-        ("remove_buffer", "hold124", "physical", "BUFx2_ASAP7_75t_R", None, [], "net47", "net48",
+        ("remove_buffer", "hold124", "physical", 2, "BUFx2_ASAP7_75t_R", None, [], "net47", "net48",
          ("route", "-", "-", None)),
     ]
     assert [change.backed_out for change in parsed.changes] == [False, False, False, True, True]
@@ -89,7 +90,7 @@ def test_names_that_need_tcl_quoting_round_trip(tmp_path):
     listed = ChangeList(Path("start/6_final.odb"), SHA)
     listed.add(Change("swap_master", "u_core/\\data_reg[3]", "vt", "DFFx2_L", "DFFx2_R",
                       nets=[("CLK", "clk_leaf"), ("D", "u_core/n[4]"), ("QN", "\\q$out")]))
-    listed.add(Change("remove_buffer", "u_core/hold{1}", "physical", "BUFx2_R", in_net="a b", out_net="n;5"))
+    listed.add(Change("remove_buffer", "u_core/hold{1}", "physical", "BUFx2_R", in_net="a b", out_net="n;5", round=3))
     lines = written(listed, tmp_path / "quoted.tcl")
     check_grammar(lines)
     assert moves(changes.parse(tmp_path / "quoted.tcl")) == moves(listed)
@@ -107,8 +108,14 @@ def test_moves_keep_the_order_of_application(tmp_path):
     "swap_master u1 -from INVx2_S -nets {A a Y y} -stage vt",
     "swap_master u1 -from INVx2_S -to INVx2_R -nets {A a Y} -stage vt",
     "resize u1 -to INVx2_R",
-    "remove_buffer u2 -master BUFx2_R -in a -stage physical",
+    "remove_buffer u2 -master BUFx2_R -in a -stage physical -round 1",
     "swap_master u1 -from INVx2_S -to INVx2_R -nets {A a Y y -stage vt",
+    "remove_buffer u2 -master BUFx2_R -in a -out b -stage physical",
+    "swap_master u1 -from INVx2_S -to INVx1_S -nets {A a Y y} -stage physical",
+    "swap_master u1 -from INVx2_S -to INVx2_R -nets {A a Y y} -stage vt -round 1",
+    "swap_master u1 -from INVx2_S -to INVx1_S -nets {A a Y y} -stage physical -round 0",
+    "swap_master u1 -from INVx2_S -to INVx1_S -nets {A a Y y} -stage physical -round two",
+    "remove_buffer u2 -master BUFx2_R -in a -out b -stage physical -round 1 -round 2",
 ])
 def test_bad_line_is_an_input_error(tmp_path, line):
     path = tmp_path / "bad_changes.tcl"
@@ -116,7 +123,29 @@ def test_bad_line_is_an_input_error(tmp_path, line):
     with pytest.raises(InputError) as caught:
         changes.parse(path)
     print("InputError:", caught.value)
-    assert "bad_changes.tcl" in str(caught.value)
+    assert str(caught.value).startswith(f"{path}: line 3: ")
+
+
+def test_round_follows_the_stage_on_every_physical_line(tmp_path):
+    listed = ChangeList(Path("start.odb"), SHA)
+    listed.add(Change("swap_master", "u1", "physical", "INVx2_S", "INVx1_S", nets=[("A", "a"), ("Y", "y")], round=1))
+    backed = listed.add(Change("remove_buffer", "u2", "physical", "BUFx2_R", in_net="y", out_net="z", round=2))
+    listed.add(Change("swap_master", "u3", "vt", "INVx2_S", "INVx2_R", nets=[("A", "z"), ("Y", "w")]))
+    listed.back_out(backed, Failure("route"))
+    lines = written(listed, tmp_path / "rounds.tcl")
+    check_grammar(lines)
+    assert lines[2].endswith("-stage physical -round 1")
+    assert lines[3].startswith("#backed_out remove_buffer u2 ") and "-stage physical -round 2 ;# route" in lines[3]
+    assert lines[4].endswith("-stage vt")
+    assert [change.round for change in changes.parse(tmp_path / "rounds.tcl").changes] == [1, 2, None]
+
+
+def test_physical_change_without_a_round_is_not_written(tmp_path):
+    listed = ChangeList(Path("start.odb"), SHA)
+    listed.add(Change("swap_master", "u1", "physical", "INVx2_S", "INVx1_S", nets=[("A", "a"), ("Y", "y")]))
+    with pytest.raises(ValueError):
+        listed.write(tmp_path / "unwritten.tcl")
+    assert not (tmp_path / "unwritten.tcl").exists()
 
 
 # Back-outs
@@ -126,7 +155,7 @@ def test_backed_out_move_stays_as_a_comment_with_its_figure(tmp_path):
     listed = ChangeList(Path("start.odb"), SHA)
     kept = listed.add(Change("swap_master", "u1", "vt", "INVx2_S", "INVx2_R", nets=[("A", "a"), ("Y", "y")]))
     failed = listed.add(Change("swap_master", "u2", "vt", "INVx2_S", "INVx2_L", nets=[("A", "y"), ("Y", "z")]))
-    routed = listed.add(Change("remove_buffer", "u3", "physical", "BUFx2_R", in_net="z", out_net="w"))
+    routed = listed.add(Change("remove_buffer", "u3", "physical", "BUFx2_R", in_net="z", out_net="w", round=1))
     listed.back_out(failed, Failure("setup", "func/SS", "u_core/r_reg/D", -3.25))
     listed.back_out(routed, Failure("route"))
     lines = written(listed, tmp_path / "backed.tcl")
@@ -146,7 +175,7 @@ def test_back_out_rewrites_later_preconditions(tmp_path):
     # u4/A sat on n4, the output of buffer u3; the removal joined it to n3 and the swap recorded n3
     listed = ChangeList(Path("start.odb"), SHA)
     removal = listed.add(Change("remove_buffer", "u3", "physical", "BUFx2_R", in_net="n3", out_net="n4",
-                                moved_pins=["u4/A"]))
+                                moved_pins=["u4/A"], round=1))
     swap = listed.add(Change("swap_master", "u4", "vt", "INVx2_S", "INVx2_L", nets=[("A", "n3"), ("Y", "n5")]))
     other = listed.add(Change("swap_master", "u6", "vt", "INVx2_S", "INVx2_R", nets=[("A", "n3"), ("Y", "n7")]))
     listed.back_out(removal, Failure("hold", "func/FF", "u_core/r_reg/D", -0.8))

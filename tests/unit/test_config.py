@@ -47,6 +47,11 @@ def test_defaults_are_the_specification_values(tmp_path, good):
     assert options.noise_ps == 0.0
     assert options.noise_radius_um == 10.0
     assert options.batch_nets == 200
+    assert options.round_nets == 50
+    assert options.regions == 8
+    assert options.reroute_minutes == 60.0
+    assert options.physical_minutes == 12.0
+    assert options.hold_buffers == ["hold*"]
     assert options.batch_cells == 2000
     assert options.physical is True
     assert options.workers == 0
@@ -123,6 +128,43 @@ def test_wrong_type(tmp_path, good):
     expect_input_error(path, path.name)
 
 
+# Routed rounds
+
+
+def test_round_options_are_read(tmp_path, good):
+    data = copy.deepcopy(good)
+    data["options"] = {"round_nets": 10, "regions": 3, "reroute_minutes": 5, "physical_minutes": 2.5,
+                       "hold_buffers": ["hold*", "u_core/hold*"]}
+    options = load(write_config(tmp_path / "rounds.toml", data)).options
+    assert (options.round_nets, options.regions) == (10, 3)
+    assert options.reroute_minutes == 5.0 and type(options.reroute_minutes) is float
+    assert options.physical_minutes == 2.5
+    assert options.hold_buffers == ["hold*", "u_core/hold*"]
+
+
+@pytest.mark.parametrize("key, value", [("round_nets", 0), ("round_nets", 2.5), ("regions", 0), ("regions", -2),
+                                        ("reroute_minutes", 0), ("reroute_minutes", -1.0),
+                                        ("reroute_minutes", float("inf")), ("physical_minutes", 0.0),
+                                        ("physical_minutes", float("nan")), ("physical_minutes", "12"),
+                                        ("hold_buffers", "hold*"), ("hold_buffers", ["hold*", 3])])
+def test_bad_round_option(tmp_path, good, key, value):
+    data = copy.deepcopy(good)
+    data["options"] = {key: value}
+    path = write_config(tmp_path / "rounds.toml", data)
+    text = expect_input_error(path, path.name)
+    assert key in text, f"the key is not named in {text!r}"
+
+
+@pytest.mark.parametrize("key, value", [("rerouted_nets", 50), ("net_set", "nets.txt")])
+def test_removed_option_is_an_unknown_key(tmp_path, good, key, value):
+    (tmp_path / "nets.txt").write_text("n1\n")
+    data = copy.deepcopy(good)
+    data["options"] = {key: value}
+    path = write_config(tmp_path / "removed.toml", data)
+    text = expect_input_error(path, path.name)
+    assert f"unknown key 'options.{key}'" in text
+
+
 # Parallel noise reroutes
 
 
@@ -192,22 +234,19 @@ def test_override_counts_from_the_working_folder(tmp_path, good, monkeypatch):
     work = tmp_path / "work"
     work.mkdir()
     (work / "noise.txt").write_text("legrandite noise report\n")
-    (work / "nets.txt").write_text("n1\n")
     monkeypatch.chdir(work)
-    options = configuration.load(with_options(tmp_path, good),
-                                 overrides={"noise_report": Path("noise.txt"), "net_set": "nets.txt"}).options
-    print("noise report:", options.noise_report, "net list:", options.net_set)
+    options = configuration.load(with_options(tmp_path, good), overrides={"noise_report": Path("noise.txt")}).options
+    print("noise report:", options.noise_report)
     assert options.noise_report == work / "noise.txt" and options.noise_report.is_absolute()
-    assert options.net_set == work / "nets.txt"
 
 
 def test_missing_override_is_an_input_error(tmp_path, good, monkeypatch):
     monkeypatch.chdir(tmp_path)
     with pytest.raises(InputError) as caught:
-        configuration.load(with_options(tmp_path, good), overrides={"net_set": "absent_nets.txt"})
+        configuration.load(with_options(tmp_path, good), overrides={"noise_report": "absent_noise.txt"})
     print("InputError:", caught.value)
-    missing = tmp_path / "absent_nets.txt"
-    assert str(caught.value) == f"{missing}: net list not found (options.net_set on the command line)"
+    missing = tmp_path / "absent_noise.txt"
+    assert str(caught.value) == f"{missing}: noise report not found (options.noise_report on the command line)"
 
 
 def test_override_replaces_a_missing_configured_file(tmp_path, good):
@@ -218,13 +257,13 @@ def test_override_replaces_a_missing_configured_file(tmp_path, good):
 
 
 def test_optional_file_may_be_missing(tmp_path, good):
-    path = with_options(tmp_path, good, noise_report="not_yet/noise.txt", net_set="not_yet/nets.txt")
-    options = configuration.load(path, optional=("noise_report", "net_set")).options
-    assert options.noise_report is None and options.net_set is None
+    path = with_options(tmp_path, good, noise_report="not_yet/noise.txt")
+    options = configuration.load(path, optional=("noise_report",)).options
+    assert options.noise_report is None
 
     # Check that a file option left out of optional still has to exist
     with pytest.raises(InputError) as caught:
-        configuration.load(path, optional=("net_set",))
+        configuration.load(path, optional=())
     print("InputError:", caught.value)
     assert str(caught.value).startswith(f"{tmp_path / 'inputs' / 'not_yet' / 'noise.txt'}: noise report not found")
 

@@ -76,12 +76,10 @@ def test_guard_below_vt_guard_is_raised_to_it(tmp_path, good, monkeypatch):
 @pytest.mark.parametrize("value", ["0", "0.0", "-1", "-0.5", "nan", "inf", "1e400", "-inf", "abc"])
 def test_bad_guard_exits_2_and_writes_nothing(tmp_path, good, value):
     config = write_config(tmp_path / "inputs" / "guard.toml", good)
-    (tmp_path / "inputs" / "nets.txt").write_text("n1\n")
     out = tmp_path / "out"
     before = snapshot(tmp_path, CASES)
 
-    result = run_tool("recover", config, "--out", out, "--nets", tmp_path / "inputs" / "nets.txt",
-                      "--guard", value, timeout=60)
+    result = run_tool("recover", config, "--out", out, "--guard", value, timeout=60)
     assert_input_error(result, "--guard")
 
     # Check that inputs are untouched and nothing landed beside them

@@ -118,6 +118,31 @@ def test_replay_after_a_back_out_gives_its_own_start(tiny_library, tmp_path):
         {instance: "applies" for instance in START if instance != "u3"}
 
 
+def test_physical_lines_replay_round_by_round(tiny_library, tmp_path):
+    # Round 2 is listed before round 1, and the Vt lines come between them
+    text = LIST.read_text().splitlines()
+    removal, swap, vt = text[2], text[3], text[4:]
+    reordered = tmp_path / "reordered.tcl"
+    reordered.write_text("\n".join(text[:2] + [swap] + vt[:3] + [removal] + vt[3:]) + "\n")
+    _, lines = plan(tiny_library, START, START_NETS, listed=changes.parse(reordered))
+    groups = replay.by_round(lines)
+    print([(number, [line.change.instance for line in group]) for number, group in groups])
+    assert [(number, [line.change.instance for line in group]) for number, group in groups] == \
+        [(1, ["u3"]), (2, ["u2"])]
+    assert all(line.change.stage == "physical" for _, group in groups for line in group)
+
+
+def test_lines_of_one_round_keep_their_order(tiny_library, tmp_path):
+    text = LIST.read_text().splitlines()
+    both = tmp_path / "one_round.tcl"
+    both.write_text("\n".join(text[:2] + [text[3].replace("-round 2", "-round 1"), text[2]] + text[4:]) + "\n")
+    _, lines = plan(tiny_library, START, START_NETS, listed=changes.parse(both))
+    groups = replay.by_round(lines)
+    assert [(number, [line.change.instance for line in group]) for number, group in groups] == \
+        [(1, ["u2", "u3"])]
+    assert replay.by_round([line for line in lines if line.change.stage == "vt"]) == []
+
+
 def test_replay_table_columns(tiny_library, tmp_path):
     listed = changes.parse(LIST)
     _, lines = plan(tiny_library, DROP, DROP_NETS, listed=listed, excluded={"u11": "dont_touch"})
