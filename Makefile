@@ -72,14 +72,15 @@ START_FILES := 6_final.odb 6_final.v 6_final.def 6_final.sdc
 	bin/legrandite check $(CASES)/imgpipe/pass/$*.toml --out $(BUILD)/$*/check
 
 # tests run in CI
-.PHONY: frozen unit unit-block bench ci-block faults
+.PHONY: frozen unit unit-block bench ci-block faults test-route test-rounds
 # Parts side by side, each a make of its own: the flow's own Makefile races under -j (2_1_floorplan.sdc
 # has no rule of its own), and it merges the GDS again on every call, so only one part runs the flow.
 test:
 	$(MAKE) frozen unit
 	$(PYTHON) scripts/side_by_side.py bench="$(MAKE) bench" flow="$(MAKE) imgpipe_mini-start"
 	$(PYTHON) scripts/side_by_side.py block="$(MAKE) unit-block NOFLOW=1 BLOCK_TESTS='block and not route'" \
-	  route="$(MAKE) test-route NOFLOW=1" ci="$(MAKE) ci-block NOFLOW=1" faults="$(MAKE) faults NOFLOW=1"
+	  route="$(MAKE) test-route NOFLOW=1" rounds="$(MAKE) test-rounds NOFLOW=1" ci="$(MAKE) ci-block NOFLOW=1" \
+	  faults="$(MAKE) faults NOFLOW=1"
 
 # the full-size image pipeline's sources and flow settings against their manifest
 frozen:
@@ -90,9 +91,11 @@ BLOCK_TESTS ?= block
 unit-block: imgpipe_mini-start
 	$(PYTHON) -m pytest -v -m "$(BLOCK_TESTS)" tests/unit
 
-# the tests with an ECO route alone
+# the tests with an ECO route alone; the routed rounds, the longest, run beside the others
 test-route: imgpipe_mini-start
-	$(PYTHON) -m pytest -v -m route tests/unit
+	$(PYTHON) -m pytest -v -m route tests/unit --ignore tests/unit/test_rounds_block.py
+test-rounds: imgpipe_mini-start
+	$(PYTHON) -m pytest -v -m route tests/unit/test_rounds_block.py
 faults: imgpipe_mini-start
 	$(PYTHON) tests/faults/run.py
 bench:

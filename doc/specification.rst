@@ -380,7 +380,9 @@ The pass
    of either budget. ``reroute_minutes`` holds the ECO routes, route checks and retries of the stage,
    and ``physical_minutes`` the tool's own time in it (selection, extraction and re-timing). The next
    round is expected to cost as much as the dearest round so far, and the first as much as a quarter of
-   each budget, so the defaults give at most four rounds. Candidates that no round tried are reported
+   each budget. Rounds that each take a quarter of a budget therefore stop after four, and cheaper
+   rounds leave room for more. The selection time of a round that selects nothing is not charged.
+   Candidates that no round tried are reported
    as ``not_reached``. Each round gives one row of ``rounds.tsv``.
 
 7. Swap Vt. On the parasitics of the wiring that now stands, cells are swapped inside their Vt groups
