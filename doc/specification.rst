@@ -265,13 +265,18 @@ The defaults are derived as follows.
    sign-off's, which validation holds to 1 ps.
 
 physical guard
-   A reroute changes the parasitics that the selection estimated. The physical guard is therefore the
-   largest loss of endpoint slack against the start, in any scenario, that ``legrandite noise``
-   measured in three unedited reroutes, with the router varied between them by seed or net order. It
-   is read from ``noise_report`` when ``noise_ps`` is 0. It is at least ``guard_vt_ps``,
-   because a rerouted layout is re-timed with at least the error of the Vt stage. The spread between
-   the three reroutes is not used, because a router that gives three equal results shows no spread
-   while each of them loses slack against the start.
+   A reroute changes the parasitics that the selection estimated. The physical guard *g_n* of a
+   scenario's setup or hold floors is therefore the largest loss of that scenario's setup or hold
+   slack against the start that ``legrandite noise`` measured in three unedited reroutes, with the
+   router varied between them by seed or net order. Each scenario and check keeps its own figure,
+   because they see a reroute differently. On the image pipeline's start the reroute of 50 nets took
+   at most 3.7 ps of hold slack but 14.5 ps of setup slack, the latter at TT on endpoints with over
+   600 ps of room, and one guard for all would have refused every move near a hold repair's 10 ps
+   margin. The guards are read from ``noise_report`` (its ``guard`` lines) when ``noise_ps`` is 0,
+   and ``noise_ps`` or ``--guard`` gives one figure for every scenario and check. Each is at least
+   ``guard_vt_ps``, because a rerouted layout is re-timed with at least the error of the Vt stage. The
+   spread between the three reroutes is not used, because a router that gives three equal results
+   shows no spread while each of them loses slack against the start.
 
 ``macro_margin_ps`` = 5 ps
    The SRAM has one typical Liberty view, used at every corner with a 10% derate in the SDC. Its setup
@@ -624,9 +629,9 @@ Commands
    * - ``legrandite noise CONFIG --nets FILE --out DIR``
      - reroutes the listed nets unedited three times from the start, up to ``noise_parallel`` of them
        side by side, varying the router (its route checks take about 12.6 GB each at 64,000 cells, so
-       the timing workers start only after the routes), and reports
-       the largest endpoint slack loss (ps) and the largest growth of signal wirelength (um) against
-       the start
+       the timing workers start only after the routes), and reports the largest loss of endpoint
+       slack (ps) of each scenario and check, the largest of them all, and the largest growth of
+       signal wirelength (um) against the start
 
 Every command prints its progress on stdout as it runs, one line a step with the elapsed time.
 
@@ -665,12 +670,13 @@ take a block through these steps, each in a fresh process:
 1. Run sign-off on the start, and compare the start figures of ``legrandite check`` with it.
 2. Run ``legrandite check CONFIG --out DIR`` for ``physical_nets.txt``, one round's worth of nets.
 3. Run ``legrandite noise`` on those nets, and name its report as ``noise_report`` (or give it with
-   ``--noise``). Its largest slack loss is the guard, measured on a set of nets of one round's size.
+   ``--noise``). Its slack losses are the guards, measured on a set of nets of one round's size.
 4. Run ``legrandite recover``. Where step 3 would not finish in time, you can give the pass a guard
    with ``--guard`` and skip step 3. Step 5 then decides whether that guard was large enough.
 5. Run ``legrandite noise`` on the pass's ``largest_round_nets.txt``. This checks the guard on the
-   largest set of nets that one round rerouted. If its slack loss is larger than the guard that the
-   pass used, run step 4 once more with this report as the guard, and no more than once.
+   largest set of nets that one round rerouted. If a scenario's setup or hold loss is larger than the
+   guard that the pass used for it, run step 4 once more with this report as the guard, and no more
+   than once.
 6. Run ``legrandite noise`` on the pass's ``rerouted_nets.txt``, the union of its rounds. This run
    sets only the wirelength limit of the layout bar. Its slack loss is not held against the guard,
    because the loss grows with the number of nets rerouted together, and the pass never reroutes them

@@ -3,7 +3,7 @@
 import csv
 import time
 from concurrent.futures import ThreadPoolExecutor
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 from pathlib import Path
 
 from legrandite import physical, timing
@@ -23,6 +23,7 @@ class NoiseFigures:
     wirelength_limit_pct: float
     runs: int
     nets: int
+    guards: dict[tuple[str, str], float] = field(default_factory=dict)
 
 
 def read_nets(path: Path) -> list[str]:
@@ -47,11 +48,18 @@ def read_report(path: Path) -> NoiseFigures:
     lines = path.read_text().splitlines()
     if not lines or lines[0] != REPORT_TITLE:
         raise InputError(f"{path}: not a noise report (first line must be '{REPORT_TITLE}')")
-    values = {}
-    for line in lines[1:]:
+    values, guards = {}, {}
+    for number, line in enumerate(lines[1:], start=2):
         words = line.split()
         if len(words) == 2:
             values[words[0]] = words[1]
+        elif words and words[0] == "guard":
+            try:
+                if len(words) != 4 or words[2] not in ("setup", "hold"):
+                    raise ValueError
+                guards[(words[1], words[2])] = float(words[3])
+            except ValueError:
+                raise InputError(f"{path}: line {number}: a guard line reads 'guard SCENARIO setup|hold PS'") from None
     figures = {}
     for key in ("guard_ps", "wirelength_limit_um", "wirelength_limit_pct", "runs", "nets"):
         if key not in values:
@@ -63,7 +71,7 @@ def read_report(path: Path) -> NoiseFigures:
     if figures["runs"] < 1:
         raise InputError(f"{path}: the report holds no run")
     return NoiseFigures(figures["guard_ps"], figures["wirelength_limit_um"], figures["wirelength_limit_pct"],
-                        int(figures["runs"]), int(figures["nets"]))
+                        int(figures["runs"]), int(figures["nets"]), guards)
 
 
 def _extract_all(config, odb: Path, folder: Path, log) -> dict[str, Path]:
@@ -107,11 +115,38 @@ def limits(start, runs, start_um, run_ums, guard_vt_ps):
     never below the Vt stage's guard. The limit is the largest growth of wirelength. Both count from
     the start, not from the spread between runs, which a deterministic router leaves at zero.
     """
-    loss = 0.0
+    guards = check_guards(start, runs, guard_vt_ps)
+    return max(guards.values(), default=guard_vt_ps), max(length - start_um for length in run_ums)
+
+
+def check_guards(start, runs, guard_vt_ps) -> dict[tuple[str, str], float]:
+    """The largest loss of each scenario's setup and of its hold slacks over the runs, never below the Vt
+    stage's guard. A floor takes the noise of its own scenario and check, because the two checks and
+    the corners see a reroute differently (hold losses at full size are about a quarter of setup's)."""
+    guards = {(name, check): guard_vt_ps for name in start for check in ("setup", "hold")}
     for now in runs:
-        for _, _, _, before, after in _changes(start, now):
-            loss = max(loss, before - after)
-    return max(guard_vt_ps, loss), max(length - start_um for length in run_ums)
+        for name, _, check, before, after in _changes(start, now):
+            guards[(name, check)] = max(guards[(name, check)], before - after)
+    return guards
+
+
+def guard_lines(guards: dict[tuple[str, str], float]) -> list[str]:
+    return [f"guard {name} {check} {value:.4f}" for (name, check), value in sorted(guards.items())]
+
+
+def exceeded(used: NoiseFigures, measured: NoiseFigures) -> list[tuple[str, str, float, float]]:
+    """(scenario, check, guard used, loss measured) wherever a measured loss is larger than the guard
+    that a pass used, each side's overall figure standing in for a pair that it does not list."""
+    pairs = set(used.guards) | set(measured.guards)
+    found = []
+    for pair in sorted(pairs):
+        guard = used.guards.get(pair, used.guard_ps)
+        loss = measured.guards.get(pair, measured.guard_ps)
+        if loss > guard + timing.TOLERANCE_PS:
+            found.append((*pair, guard, loss))
+    if not pairs and measured.guard_ps > used.guard_ps + timing.TOLERANCE_PS:
+        found.append(("-", "-", used.guard_ps, measured.guard_ps))
+    return found
 
 
 def noise(config, nets, out_dir, runs=3) -> int:
@@ -156,13 +191,14 @@ def noise(config, nets, out_dir, runs=3) -> int:
         routed = list(executor.map(reroute, range(1, runs + 1)))
 
     pool = workers.Pool(scenarios, config, out_dir / "workers", odb=odb, spefs=start_spefs)
-    rows, summaries = [], []
+    rows, summaries, timed = [], [], []
     try:
         start = _time(pool, scenarios, start_spefs)
         physical._say(log, f"start timed in {len(scenarios)} scenarios "
                            f"({sum(len(figures.endpoints) for figures in start.values())} endpoint entries)")
         for run, (result, spefs) in enumerate(routed, 1):
             now = _time(pool, scenarios, spefs)
+            timed.append(now)
             loss = {"setup": 0.0, "hold": 0.0}
             changed = 0
             for scenario, endpoint, check, before, after in _changes(start, now):
@@ -199,6 +235,7 @@ def noise(config, nets, out_dir, runs=3) -> int:
     for entry in summaries:
         lines.append(" ".join(f"{key} {value:.4f}" if isinstance(value, float) else f"{key} {value}"
                               for key, value in entry.items()))
+    lines += guard_lines(check_guards(start, timed, config.options.guard_vt_ps))
     lines += [f"guard_ps {guard:.4f}", f"wirelength_limit_um {limit_um:.4f}", f"wirelength_limit_pct {limit_pct:.6f}"]
     (out_dir / "noise.txt").write_text("\n".join(lines) + "\n")
     physical._say(log, f"guard {guard:.3f} ps, wirelength limit {limit_um:.3f} um ({limit_pct:.4f}%), "

@@ -531,10 +531,11 @@ def run_openroad(folder: Path, name: str, script: str):
         raise ToolError(f"writing {name} failed: {fault[0] if fault else 'see ' + str(folder / (name + '.log'))}")
 
 
-def noise_limits(config) -> tuple[float, float | None]:
+def noise_limits(config) -> tuple[timing.Guard, float | None]:
     """The physical guard and the wirelength limit in um (None without a noise report).
 
-    The guard is noise_ps, or else the noise report's figure, and never less than the Vt guard."""
+    The guard is noise_ps for every scenario and check, or else the noise report's figure for each, and
+    never less than the Vt guard."""
     options = config.options
     figures = None
     if options.noise_report is not None:
@@ -542,10 +543,11 @@ def noise_limits(config) -> tuple[float, float | None]:
         figures = noise.read_report(options.noise_report)
     limit = figures.wirelength_limit_um if figures else None
     if options.noise_ps > 0:
-        return max(options.noise_ps, options.guard_vt_ps), limit
+        return timing.Guard(max(options.noise_ps, options.guard_vt_ps)), limit
     if figures is None:
         raise InputError(f"{config.path}: the physical stage needs options.noise_ps, options.noise_report or --noise")
-    return max(figures.guard_ps, options.guard_vt_ps), limit
+    by_check = {key: max(value, options.guard_vt_ps) for key, value in figures.guards.items()}
+    return timing.Guard(max(figures.guard_ps, options.guard_vt_ps), by_check), limit
 
 
 def check_endpoints(session: Session, figures):
@@ -646,7 +648,7 @@ class Pass:
 
         # Cut the die into strips
         self.progress.enter("physical selection")
-        self.progress.say(f"physical guard {guard:.3f} ps" +
+        self.progress.say(f"physical guard {guard.text()}" +
                           (f", wirelength limit {self.limit_um:.3f} um" if self.limit_um is not None else ""))
         regions = Regions(session.die(), options.regions, session.design, session.library)
         first = regions.strips[0]
@@ -694,7 +696,7 @@ class Pass:
         return (candidate.state == "left" and candidate.reason in ("not_reached", "shared_net")
                 and candidate.instance not in self.moved and candidate.instance in self.session.design.instances)
 
-    def select_round(self, number: int, moves: list[Candidate], regions: "Regions", guard: float,
+    def select_round(self, number: int, moves: list[Candidate], regions: "Regions", guard: timing.Guard,
                      exhausted: set[int]):
         """Greedy selection of one round in the strip with the most untried savings. A strip that yields no
         move has every candidate marked tried, and the next strip is taken within the same selection."""
@@ -1099,7 +1101,7 @@ class Pass:
         for line, again in zip(group, fresh):
             line.outcome, line.target, line.detail = again.outcome, again.target, again.detail
 
-    def replay_round(self, recorded: int, applying: list, guard: float, physical):
+    def replay_round(self, recorded: int, applying: list, guard: timing.Guard, physical):
         session = self.session
         number = self.rounds_done + 1
         session.round = number
@@ -1218,10 +1220,10 @@ def _outcome_counts(lines) -> str:
 class PhysicalRules:
     """Floors and refusals of the physical stage, which grow with the set of endpoints its nets reach."""
 
-    def __init__(self, session: Session, reach: Reach, guard_ps: float):
+    def __init__(self, session: Session, reach: Reach, guard: timing.Guard):
         self.session = session
         self.reach = reach
-        self.guard = guard_ps
+        self.guard = guard
         self.reached: set[str] = set()
         self.touched: set[str] = set()
 
@@ -1242,10 +1244,11 @@ class PhysicalRules:
                 setup, hold = figures.endpoints.get(pin, (None, None))
                 setup_start, hold_start = start.endpoints.get(pin, (None, None))
                 margin = self.session.config.options.macro_margin_ps if pin in start.margin_pins else 0.0
-                for now, begin, bar in ((setup, setup_start, start.summary["setup_wns_ps"]), (hold, hold_start, 0.0)):
+                for check, now, begin, bar in (("setup", setup, setup_start, start.summary["setup_wns_ps"]),
+                                               ("hold", hold, hold_start, 0.0)):
                     if now is None or begin is None:
                         continue
-                    floor = begin if begin < bar else bar + self.guard + margin
+                    floor = begin if begin < bar else bar + timing.guard_ps(self.guard, scenario, check) + margin
                     if now < floor - timing.TOLERANCE_PS:
                         return "near_bar", scenario, now
         return None

@@ -1,5 +1,6 @@
 # Batch selection with back-out
 
+from legrandite import timing
 from legrandite.candidates import Candidate
 from legrandite.errors import ToolError
 
@@ -76,7 +77,8 @@ class Stage:
         # The worst path through the cell may spend its slack down to the bar plus the guard, no further.
         if candidate.move != "remove_buffer":
             for scenario, slack in sorted(candidate.slacks.items(), key=lambda item: item[1]):
-                if slack - candidate.delay_ps < max(self.session.setup_bar(scenario), 0.0) + self.guard_ps:
+                guard = timing.guard_ps(self.guard_ps, scenario, "setup")
+                if slack - candidate.delay_ps < max(self.session.setup_bar(scenario), 0.0) + guard:
                     return "guard_setup", scenario, slack
         return None
 

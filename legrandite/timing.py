@@ -26,6 +26,32 @@ class StartFigures:
 
 
 @dataclass
+class Guard:
+    """The physical stage's noise guard in ps, by scenario and check (setup or hold), with one figure for
+    any pair that the noise run did not measure."""
+    default_ps: float
+    by_check: dict[tuple[str, str], float] = field(default_factory=dict)
+
+    def ps(self, scenario: str, check: str) -> float:
+        return self.by_check.get((scenario, check), self.default_ps)
+
+    @property
+    def largest_ps(self) -> float:
+        return max([self.default_ps, *self.by_check.values()])
+
+    def text(self) -> str:
+        if not self.by_check:
+            return f"{self.default_ps:.3f} ps"
+        parts = [f"{scenario} {check} {value:.3f}" for (scenario, check), value in sorted(self.by_check.items())]
+        return f"{self.largest_ps:.3f} ps at most ({', '.join(parts)})"
+
+
+def guard_ps(guard, scenario: str, check: str) -> float:
+    """A guard's figure for one scenario and check, from a Guard or a plain number."""
+    return guard.ps(scenario, check) if isinstance(guard, Guard) else float(guard)
+
+
+@dataclass
 class Floors:
     """Per scenario: the setup and hold floor of each endpoint, the TNS floor and the start's electrical violators."""
     setup: dict[str, dict[str, float]]
@@ -161,7 +187,7 @@ def vt_floors(start: dict[str, StartFigures], entry: dict[str, StartFigures], op
     return floors
 
 
-def physical_floors(start: dict[str, StartFigures], options, guard_ps: float,
+def physical_floors(start: dict[str, StartFigures], options, guard,
                     reached: dict[str, set[str]] | None = None) -> Floors:
     """The physical stage: min(start slack, bar) plus the noise guard at every endpoint that a touched net can
     reach (every endpoint when reached is None). Elsewhere no wire changes, so the Vt stage's rule holds there,
@@ -172,17 +198,18 @@ def physical_floors(start: dict[str, StartFigures], options, guard_ps: float,
         near = None if reached is None else reached.get(name, set())
         for pin, (setup, hold) in figures.endpoints.items():
             if near is None or pin in near:
-                guard = _guard(figures, pin, guard_ps, options.macro_margin_ps)
                 if setup is not None:
-                    floors.setup[name][pin] = setup if setup < bar else min(setup, bar) + guard
+                    noise = _guard(figures, pin, guard_ps(guard, name, "setup"), options.macro_margin_ps)
+                    floors.setup[name][pin] = setup if setup < bar else min(setup, bar) + noise
                 if hold is not None:
-                    floors.hold[name][pin] = hold if hold < 0.0 else min(hold, 0.0) + guard
+                    noise = _guard(figures, pin, guard_ps(guard, name, "hold"), options.macro_margin_ps)
+                    floors.hold[name][pin] = hold if hold < 0.0 else min(hold, 0.0) + noise
                 continue
-            guard = _guard(figures, pin, options.guard_vt_ps, options.macro_margin_ps)
+            vt_guard = _guard(figures, pin, options.guard_vt_ps, options.macro_margin_ps)
             if setup is not None:
-                floors.setup[name][pin] = min(setup, bar + guard)
+                floors.setup[name][pin] = min(setup, bar + vt_guard)
             if hold is not None:
-                floors.hold[name][pin] = min(hold, guard)
+                floors.hold[name][pin] = min(hold, vt_guard)
     return floors
 
 

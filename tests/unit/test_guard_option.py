@@ -33,7 +33,7 @@ def guard_taken(monkeypatch, config, out, *arguments):
     monkeypatch.setattr(recover, "run", stub)
     status = cli.main(["recover", str(config), "--out", str(out), *map(str, arguments)])
     assert status == 0, f"recover exited {status}"
-    progress(f"recover {' '.join(map(str, arguments))}: guard {seen['limits'][0]} ps, limit {seen['limits'][1]} um")
+    progress(f"recover {' '.join(map(str, arguments))}: guard {seen['limits'][0].text()}, limit {seen['limits'][1]} um")
     return seen["limits"]
 
 
@@ -49,17 +49,17 @@ def test_guard_replaces_noise_ps_and_report(tmp_path, good, monkeypatch):
     config = write_config(tmp_path / "inputs" / "guard.toml", data)
 
     # Check the configured guard before the option is given
-    assert guard_taken(monkeypatch, config, tmp_path / "plain")[0] == pytest.approx(2.0)
+    assert guard_taken(monkeypatch, config, tmp_path / "plain")[0].largest_ps == pytest.approx(2.0)
 
     guard, limit = guard_taken(monkeypatch, config, tmp_path / "out", "--guard", 4.5)
-    assert guard == pytest.approx(4.5)
+    assert guard.largest_ps == pytest.approx(4.5)
     assert limit == pytest.approx(5.0), "the wirelength limit no longer comes from the noise report"
 
 
 def test_guard_without_noise_report(tmp_path, good, monkeypatch):
     config = write_config(tmp_path / "inputs" / "guard.toml", good)
     guard, limit = guard_taken(monkeypatch, config, tmp_path / "out", "--guard", 3.25)
-    assert guard == pytest.approx(3.25)
+    assert guard.largest_ps == pytest.approx(3.25)
     assert limit is None
 
 
@@ -67,7 +67,7 @@ def test_guard_below_vt_guard_is_raised_to_it(tmp_path, good, monkeypatch):
     data = copy.deepcopy(good)
     data["options"] = {"guard_vt_ps": 1.0}
     config = write_config(tmp_path / "inputs" / "guard.toml", data)
-    assert guard_taken(monkeypatch, config, tmp_path / "out", "--guard", 0.25)[0] == pytest.approx(1.0)
+    assert guard_taken(monkeypatch, config, tmp_path / "out", "--guard", 0.25)[0].largest_ps == pytest.approx(1.0)
 
 
 # Bad guard

@@ -83,3 +83,73 @@ def test_a_new_run_drops_the_previous_report_first(tmp_path):
     with pytest.raises(InputError):
         noise.noise(SimpleNamespace(), empty, out)
     assert not (out / "noise.txt").exists(), "a stopped run left the earlier report behind"
+
+
+# Guards by scenario and check
+
+
+def check_guards(runs, guard_vt_ps=1.0):
+    from legrandite import noise
+
+    guards = noise.check_guards(figures(), [figures(run) for run in runs], guard_vt_ps)
+    print("guards", guards)
+    return guards
+
+
+def test_each_scenario_and_check_keeps_its_own_loss():
+    runs = [{("func/SS", "u_a/D"): (14.0, 7.5)}, {("func/FF", "u_b/D"): (69.0, 2.0)}, {}]
+    guards = check_guards(runs)
+    assert guards[("func/SS", "setup")] == pytest.approx(6.0)
+    assert guards[("func/SS", "hold")] == pytest.approx(1.0), "a loss of 0.5 ps is below the Vt guard"
+    assert guards[("func/FF", "setup")] == pytest.approx(1.0)
+    assert guards[("func/FF", "hold")] == pytest.approx(3.0)
+
+
+def test_report_guard_lines_read_back(tmp_path):
+    from legrandite import noise
+
+    guards = {("func/SS", "setup"): 8.0435, ("func/SS", "hold"): 3.6924, ("func/TT", "setup"): 14.5374}
+    report = tmp_path / "noise.txt"
+    report.write_text("\n".join([noise.REPORT_TITLE, "nets 50", "runs 3", *noise.guard_lines(guards),
+                                 "guard_ps 14.5374", "wirelength_limit_um 7.4820", "wirelength_limit_pct 0.003127"]) + "\n")
+    read = noise.read_report(report)
+    assert read.guards == pytest.approx(guards)
+    assert read.guard_ps == pytest.approx(14.5374)
+
+
+@pytest.mark.parametrize("line", ["guard func/SS setup", "guard func/SS slew 2.0", "guard func/SS hold many"])
+def test_bad_guard_line_is_an_input_error(tmp_path, line):
+    from legrandite import noise
+    from legrandite.errors import InputError
+
+    report = tmp_path / "noise.txt"
+    report.write_text(f"{noise.REPORT_TITLE}\nnets 1\nruns 3\n{line}\nguard_ps 2.0\n"
+                      "wirelength_limit_um 1.0\nwirelength_limit_pct 0.1\n")
+    with pytest.raises(InputError, match="line 4"):
+        noise.read_report(report)
+
+
+def test_a_loss_past_its_own_guard_is_found():
+    from legrandite import noise
+
+    used = noise.NoiseFigures(14.5, 7.0, 0.003, 3, 50, {("func/SS", "setup"): 8.0, ("func/FF", "hold"): 2.8})
+    measured = noise.NoiseFigures(9.0, 3.0, 0.001, 3, 40, {("func/SS", "setup"): 9.0, ("func/FF", "hold"): 2.0})
+    found = noise.exceeded(used, measured)
+    print(found)
+    assert found == [("func/SS", "setup", 8.0, 9.0)]
+    assert noise.exceeded(measured, measured) == []
+
+
+def test_floors_take_each_check_its_own_guard():
+    from types import SimpleNamespace
+
+    start = figures()
+    for entry in start.values():
+        entry.electrical = {}
+    guard = timing.Guard(10.0, {("func/SS", "setup"): 4.0, ("func/SS", "hold"): 2.0})
+    options = SimpleNamespace(macro_margin_ps=0.0, guard_vt_ps=1.0)
+    floors = timing.physical_floors(start, options, guard)
+    # u_a/D is the setup bar of func/SS (20 ps); u_b/D holds 12 ps of hold slack
+    assert floors.setup["func/SS"]["u_a/D"] == pytest.approx(24.0)
+    assert floors.hold["func/SS"]["u_b/D"] == pytest.approx(2.0)
+    assert floors.setup["func/FF"]["u_a/D"] == pytest.approx(70.0), "an unlisted pair takes the overall figure"
