@@ -1,18 +1,18 @@
 name,figure,value
-imgpipe,bench_cycles,1035
-imgpipe,cell_area_um2,8108.56
+imgpipe,bench_cycles,938
+imgpipe,cell_area_um2,8121.32
 imgpipe,core_area_um2,19537.2
 imgpipe,die_area_um2,21034.9
 imgpipe,excepted_endpoints,728
 imgpipe,exceptions,22
-imgpipe,hold_slack_ns,0.005977
-imgpipe,max_delays_ns,2.74
+imgpipe,hold_slack_ns,0.000503
+imgpipe,max_delays_ns,2.69
 imgpipe,period_ns,0.975
-imgpipe,power_mw,43.2649
-imgpipe,setup_slack_ns,0.062907
+imgpipe,power_mw,43.679
+imgpipe,setup_slack_ns,0.066869
 imgpipe,synth_cells,55182
 imgpipe,timed_endpoints,16988
-imgpipe,wire_length_um,239243
+imgpipe,wire_length_um,239293
 imgpipe_mini,bench_cycles,1047
 imgpipe_mini,cell_area_um2,538.979
 imgpipe_mini,core_area_um2,2155.51

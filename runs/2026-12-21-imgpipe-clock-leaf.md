@@ -43,6 +43,42 @@ also shortens the whole tree, but changes every trunk of the block, so it was no
 rebuilt with `CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clustering_unbalance_ratio 0.9`
 (`tests/cases/imgpipe/flow/imgpipe.mk`).
 
+## The rebuilt start
+
+The start rebuilt with this setting (record `2026-12-21-imgpipe-start`) passes every clock slew item of
+sign-off's clocks check, and fails two port skew items:
+
+```
+fail port_skew/func/SS/core_clk: 0.058791 ns (at most 0.04875), out_sof$_DFF_PN0_/CLK at 0.4823, mean 0.4235; 2 of 34 port registers over
+fail port_skew/pixel/SS/core_gclk: 0.058791 ns (at most 0.0495), out_sof$_DFF_PN0_/CLK at 0.9053, mean 0.8465; 2 of 34 port registers over
+```
+
+The 34 port registers of the core clock are `out_sof`, `out_valid` and the 32 `out_data` registers. At
+SS on the routed start, `out_data` reach 426.6 to 427.6 ps and `out_sof` and `out_valid` 482.3 ps. The
+two are clocked from different parts of the tree. `out_data` sit behind a clock gate (`_77_`) in the
+macro tree, `out_sof` and `out_valid` on the tree of ungated registers (`clk_regs`), which the tree
+builder delays with eight chained BUFx24 (`delaybuf_42_core_clk` to `delaybuf_49_core_clk`, about 33
+ps each at SS) to meet the insertion delay that it reckons for the macro tree's sinks. The gap is
+already there when the tree is built. Timed with estimated wires at SS on `4_cts.odb`, `out_sof`
+arrives at 424.7 ps and `out_data` at 357.8 ps, so routing does not cause it.
+
+The tree stage was run again on the start's `3_place.odb` with three settings added to the chosen one,
+each chosen for what it is documented to change, and each tree was timed the same way:
+
+| setting added | delay buffers of core_clk | out_sof (ps) | out_data (ps) |
+|---|---|---|---|
+| none (the start) | 50 | 424.7 | 357.8 |
+| `-delay_buffer_derate 0.8` | 50 | not timed, same buffers | |
+| `-no_insertion_delay` | 0 on `clk_regs` | 179.6 | 300.0 |
+| `-balance_levels` | 50 | 424.7 | 357.8 |
+
+The derate, which should insert fewer of the buffers that balance registers against macros, left their
+number unchanged. Without the macros' insertion delay the ungated registers come 120 ps early instead
+of 67 ps late. Balancing levels changed nothing. None of the three closes the gap, so the start keeps
+the chosen setting, and the port skew miss stays open with its figure of 58.8 ps against 48.75 ps.
+
 ## Not checked
 
-These are estimated wires at one corner. Sign-off's figures come from the rebuilt start's own record.
+The experiments above time estimated wires at one corner. Whether a clock gate in front of `out_sof`
+and `out_valid` would put them on the gated tree beside `out_data` was not tried, because it changes
+the block's RTL.
