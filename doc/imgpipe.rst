@@ -502,3 +502,11 @@ therefore lets the split follow the sinks' places (``-clustering_unbalance_ratio
 five get a leaf buffer of their own. On the 975 ps start's placement, with estimated wires, this took
 the worst clock slew at TT from 124 ps to 47 ps and the five registers' clock arrival from 49 ps to
 10 ps after the median of the output registers.
+
+On the routed start the slew limit is met, but ``out_sof`` and ``out_valid`` still arrive 58.8 ps
+after the mean of the core clock's 34 port registers at SS, against 48.75 ps. The 32 ``out_data``
+registers sit behind a clock gate in the macro tree, while the ungated tree is delayed by eight
+chained delay buffers that the tree builder inserts to meet the insertion delay that it reckons for
+the macro tree's sinks, and the gap is already there when the tree is built (424.7 ps against
+357.8 ps with estimated wires). The tree builder's derate of these buffers, its levels balance and
+leaving out the macros' insertion delay did not close it, so the miss stays open.
