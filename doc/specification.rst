@@ -115,7 +115,7 @@ environment variables (``$FLOW_HOME``) are expanded. An unknown key is an error.
    hold_buffers = ["hold*", "*/hold*"] # names that the flow's hold repair gives its buffers, at any level
    batch_cells = 2000                  # cells in one Vt batch
    physical = true                     # false: the Vt stage alone
-   workers = 0                         # 0: one per mode and corner
+   workers = 0                         # one per mode and corner; no other value is supported
    noise_parallel = 3                  # unedited reroutes of 'legrandite noise' run side by side
 
 You must give at least one slow and one fast corner and exactly one typical corner, because leakage is

@@ -76,7 +76,11 @@ def _one_line(error: Exception) -> str:
 def load_config(arguments):
     given = {key: getattr(arguments, name) for name, key in STAND_INS.get(arguments.command, {}).items()
              if getattr(arguments, name) is not None}
-    return configuration.load(arguments.config, overrides=given, optional=UNREAD.get(arguments.command, ()))
+    optional = UNREAD.get(arguments.command, ())
+    # A pass without a route, or with its guard given, reads no noise report
+    if arguments.command == "recover" and (arguments.no_route or arguments.guard is not None):
+        optional = ("noise_report",)
+    return configuration.load(arguments.config, overrides=given, optional=optional)
 
 
 def _guard(config, arguments):

@@ -366,6 +366,9 @@ def _options(reader: _Reader, data, overrides: dict, optional: set[str]) -> Opti
                 reader.fail(f"options.{key} must be at least 1")
             if key in POSITIVE and value <= 0:
                 reader.fail(f"options.{key} must be more than 0")
+            # Every mode and corner has a worker of its own, and no other split is built
+            if key == "workers" and value != 0:
+                reader.fail("options.workers must be 0 (one worker per mode and corner); no other value is supported")
             if kinds[key] is list:
                 value = reader.names(value, f"options.{key}")
         setattr(options, key, value)

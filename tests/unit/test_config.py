@@ -292,3 +292,11 @@ def test_numeric_override_is_checked(tmp_path, good):
 def test_unknown_override_is_refused(tmp_path, good):
     with pytest.raises(ValueError):
         configuration.load(with_options(tmp_path, good), overrides={"noise": "noise.txt"})
+
+
+def test_workers_other_than_zero_is_refused(tmp_path):
+    data = tiny_config(tmp_path)
+    data["options"] = {"workers": 3}
+    path = write_config(tmp_path / "inputs" / "workers.toml", data)
+    with pytest.raises(InputError, match="options.workers must be 0"):
+        configuration.load(path)

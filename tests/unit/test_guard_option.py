@@ -85,3 +85,20 @@ def test_bad_guard_exits_2_and_writes_nothing(tmp_path, good, value):
     # Check that inputs are untouched and nothing landed beside them
     after = {path: entry for path, entry in snapshot(tmp_path, CASES).items() if out not in path.parents}
     assert after == before, "a file outside --out was written or changed"
+
+
+@pytest.mark.parametrize("option", [["--no-route"], ["--guard", "3.0"]])
+def test_missing_configured_report_is_not_read_without_a_route_or_with_a_guard(tmp_path, good, monkeypatch, option):
+    data = copy.deepcopy(good)
+    data["options"] = {"noise_report": str(tmp_path / "not_yet" / "noise.txt")}
+    config = write_config(tmp_path / "inputs" / "later.toml", data)
+    seen = {}
+
+    def stub(config, out, **keywords):
+        seen["report"] = config.options.noise_report
+        return 0
+
+    monkeypatch.setattr(recover, "run", stub)
+    status = cli.main(["recover", str(config), "--out", str(tmp_path / "out"), *option])
+    progress(f"recover {' '.join(option)}: exit {status}, noise report {seen.get('report')}")
+    assert status == 0 and seen["report"] is None
