@@ -210,8 +210,9 @@ def test_read_noise_report_must_exist(tmp_path, command):
     data = tiny_config(tmp_path)
     data["options"] = {"noise_report": str(tmp_path / "not_yet" / "noise.txt")}
     config = write_config(tmp_path / "inputs" / "legrandite.toml", data)
-    arguments = cli.parser().parse_args([command, str(config), *map(str, command_arguments(
-        command, tmp_path / "inputs", tmp_path / "out"))])
+    # A routed pass reads the report, so it runs here without --no-route
+    extra = [item for item in command_arguments(command, tmp_path / "inputs", tmp_path / "out") if item != "--no-route"]
+    arguments = cli.parser().parse_args([command, str(config), *map(str, extra)])
     with pytest.raises(InputError) as caught:
         cli.load_config(arguments)
     progress(f"{command}: {caught.value}")
