@@ -223,10 +223,12 @@ specification and the record of the full-size pass, and worked cases through the
      - The round size (``round_nets``) and the budgets (``reroute_minutes``, ``physical_minutes``) set
        the number of rounds. A round takes its moves from one strip of the die. The stage ends on a
        round that selects nothing or on a spent budget, and untried candidates are ``not_reached``.
-     - ``test_rounds.py``: a round that selects nothing ends the stage, and a spent budget ends it
-       with the rest ``not_reached``. Full-size release run: rounds, route time per round, tool time
-       by step.
-     - tests to be run
+     - ``test_rounds.py``: a round that selects nothing ends the stage with one ``empty`` row, a spent
+       budget ends it before selection, and a pool of 450 rounds' worth stops on the budget. Full-size
+       pass on the rebuilt start: two verified rounds of 22 moves each, ended on the tool-time budget
+       with 7,065 candidates ``not_reached``. Release run: rounds, route time per round, tool time by
+       step.
+     - tests pass; release run to be made
    * - R20
      - The guard is measured on one round's worth of nets (6.950 ps on 50) but was to be checked by
        rerouting the union of all rounds from the start (150 nets for three rounds). The loss grows with
@@ -247,10 +249,11 @@ specification and the record of the full-size pass, and worked cases through the
      - Every verified round writes its database, DEF, Verilog, SPEFs, change list and rerouted nets
        under ``rounds/N/``. A dropped round restores the workers from the last verified round's SPEFs,
        and the next round routes from that round's database.
-     - ``test_rounds.py``: a round dropped after extraction leaves the next round, the database and the
-       change list consistent, and a replay of the list on its own start gives exactly the pass's
-       netlist.
-     - tests to be run
+     - ``test_rounds_block.py``: on the reduced block, round 2 of a pass of three or more rounds is
+       dropped after extraction (``LEGRANDITE_DROP_ROUND``), the next round's change list and netlist
+       hold only live lines, and a replay of the list on its own start gives the pass's netlist cell
+       for cell.
+     - tests pass
    * - R22
      - A list written over three rounds (150 nets) is replayed after a netlist drop as one route of every
        line that still applies, three times the size that the guard was measured on, and one failed
@@ -258,9 +261,10 @@ specification and the record of the full-size pass, and worked cases through the
      - moderate
      - Every physical line carries ``-round N``. Replay routes and verifies the recorded rounds one by
        one.
-     - ``test_replay.py``: a list of two rounds replays as two rounds. The reduced block's route test
-       runs two rounds.
-     - tests to be run
+     - ``test_rounds.py``: replay groups physical lines by recorded round. ``test_rounds_block.py``: the
+       reduced block's pass runs three or more rounds, and its list replays as one verified round for
+       each recorded round with live lines, in the recorded order.
+     - tests pass
    * - R23
      - The core is timed against ``core_clk`` at 975 ps in mode ``func`` and against ``pixel_clk`` at
        1015 ps in mode ``pixel``. With 912.1 ps of data path after repair, ``pixel_clk`` keeps 102.9 ps,
@@ -270,4 +274,5 @@ specification and the record of the full-size pass, and worked cases through the
        pixel 990, bus 725 ps), and the periods are written once. The clocks check is closed by a flow
        setting of the tree builder. The start is rebuilt, refrozen and recorded before further work.
      - Start run record: each clock's slack share in its mode, every sign-off check passing.
-     - start being rebuilt
+     - periods closed (core 7.2%, core on ``pixel_clk`` 8.6%, bus 9.2%); clocks check still fails on
+       port skew (58.8 ps against 48.75), open

@@ -211,8 +211,8 @@ Guards
 ``workers``, ``noise_parallel`` and memory
    The tool starts one timing worker for each mode and corner, so two modes at three corners give six
    workers. At full size they took about 8 GB together and the tool 3.2 GB, while one route check
-   reached 14.9 GB (run 2026-12-21-imgpipe-pass-975). ``workers`` is read but has no effect in this
-   release. ``noise_parallel`` is the number of unedited reroutes that ``legrandite noise`` runs side by
+   reached 14.9 GB (run 2026-12-21-imgpipe-pass-975). ``workers`` must stay 0, and any other value is
+   refused. ``noise_parallel`` is the number of unedited reroutes that ``legrandite noise`` runs side by
    side, each with its own route check. At 14.9 GB each, three need about 45 GB, so on a 48 GB machine
    that runs anything else set it to 2 or less.
 
