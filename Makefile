@@ -174,16 +174,6 @@ ci-block:
 	$(MAKE) imgpipe_mini-signoff-result SIGNOFF_ONLY=$(CI_CHECKS) ROUTE=0
 	$(MAKE) imgpipe_mini-judge ROUTE=0
 
-# a block's whole chain, one step after another: the start and its recorded sign-off run, the
-# correlation, one pass with its noise run and reroute, the noise run on the pass's own nets, the
-# result's sign-off run and the bars
-%-chain:
-	$(MAKE) $*-signoff-start RECORD=1
-	$(MAKE) $*-correlate
-	$(MAKE) $*-signoff-result ROUTE=1
-	$(MAKE) $*-noise-pass
-	$(MAKE) $*-judge ROUTE=1 NOISE_REPORT=$(BUILD)/$*/noise-pass/noise.txt
-
 # the release chain from an empty build tree: the start from RTL, its sign-off and clock shares, the noise
 # run, the pass with the guard's check on its largest round, a Vt-only pass beside it, the noise run on
 # the pass's own nets, the result's sign-off, the whole-die deck and the bars; record in BLOCK/release/

@@ -7,6 +7,7 @@ import sys
 import tempfile
 from pathlib import Path
 
+from legrandite import __version__
 from legrandite import config as configuration
 from legrandite.errors import InputError, ToolError
 
@@ -25,6 +26,7 @@ class _Parser(argparse.ArgumentParser):
 
 def parser() -> argparse.ArgumentParser:
     top = _Parser(prog="legrandite", description="Leakage recovery on routed, extracted blocks.")
+    top.add_argument("--version", action="version", version=f"legrandite {__version__}")
     commands = top.add_subparsers(dest="command", required=True)
 
     check = commands.add_parser("check", help="validate the inputs and print the start figures")

@@ -163,6 +163,7 @@ def main() -> int:
     if ok:
         ok = chain.side_by_side(
             lambda: chain.make("signoff_start", "signoff-start", "RECORD=1")
+            and chain.make("correlate", "correlate")
             and chain.make("vt_only", "recover", "ROUTE=0", "RESULT=result-vt")
             and chain.make("signoff_vt", "signoff-result", "RESULT=result-vt", "SIGNOFF_ONLY=power"),
             guard_and_pass)

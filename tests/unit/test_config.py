@@ -300,3 +300,11 @@ def test_workers_other_than_zero_is_refused(tmp_path):
     path = write_config(tmp_path / "inputs" / "workers.toml", data)
     with pytest.raises(InputError, match="options.workers must be 0"):
         configuration.load(path)
+
+
+def test_the_command_gives_its_version():
+    from legrandite import __version__
+
+    result = run_tool("--version", timeout=30)
+    assert result.returncode == 0 and result.stdout.strip() == f"legrandite {__version__}", result.stdout
+    assert __version__ == "1.0"

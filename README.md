@@ -6,8 +6,9 @@ longer needs, reroutes and re-extracts what it changed, and backs out whatever b
 sign-off timing, legal placement, DRC, wirelength and logic equivalence at least as good as the stock
 flow left them, with leakage at least 15% lower.
 
-The tool is the Python package `legrandite`, which drives OpenROAD. `doc/specification.rst` is its
-specification and user guide, and `doc/design_review.rst` records the review of its design. The test
+The tool is the Python package `legrandite`, which drives OpenROAD. `doc/user_guide.rst` tells a block
+owner how to take a block through it, `doc/specification.rst` is its reference, and
+`doc/design_review.rst` records the review of its design. The test
 blocks are written here as RTL and taken through OpenROAD-flow-scripts to give the tool its starts.
 `doc/imgpipe.rst` specifies the first of them, an image pipeline.
 
@@ -17,13 +18,13 @@ blocks are written here as RTL and taken through OpenROAD-flow-scripts to give t
 |---|---|
 | `legrandite/`, `legrandite/tcl/` | the tool, and the Tcl that its OpenROAD sessions run |
 | `bin/legrandite` | the command |
-| `doc/` | the tool's specification, the design review and the image pipeline's specification |
+| `doc/` | the user guide, the tool's specification, the design review and the image pipeline's specification |
 | `tests/unit/` | unit tests, written from the specification |
 | `tests/cases/imgpipe/` | the image pipeline: RTL, bench, SDCs, flow settings, pass configurations |
 | `tests/cases/unit/` | small inputs of the unit tests |
 | `tests/faults/` | planted faults: the drawing script, the table and the runner |
 | `signoff/` | sign-off configurations of the test blocks |
-| `scripts/` | chain helpers: input sync, start extraction, GDS stream, result configuration |
+| `scripts/` | chain helpers: input sync, start extraction, clock slack shares, GDS stream, result configuration, whole-die deck, the release chain |
 | `runs/` | records of the runs that decided something, with report excerpts |
 
 ## Testing
@@ -34,14 +35,16 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the full-size image pipeline's frozen sources and flow settings against their hash manifest
 (`tests/cases/imgpipe/frozen.sha256`, written by `scripts/freeze.py`), and runs the unit tests, the
-image pipeline's bench on the full and the reduced RTL, the reduced block
-from RTL through the flow, the block tests on its start, sign-off on the start and on the tool's
-Vt-only result, the four bars, and the planted faults. The block tests include one pass with an ECO
-route, a planted failed route and the fallback to the start's wiring (`make test-route` runs it
-alone, about 4 minutes). The bench runs beside the reduced block's flow, and the block tests, the CI
-pass and the faults run side by side once the start is built (`scripts/side_by_side.py`). It needs the tools of this machine (OpenROAD, Yosys,
-Verilator, KLayout, OpenROAD-flow-scripts in `$FLOW_HOME`, the sign-off tool) and installs pytest
-with pip.
+image pipeline's bench on the full and the reduced RTL, the reduced block from RTL through the flow,
+the block tests on its start, sign-off on the start and on the tool's Vt-only result, the four bars,
+and the planted faults. Two lanes route. `make test-route` runs a pass whose every round meets a
+planted blocked pin and falls back to the start's wiring, and `make test-rounds` runs a pass of three
+or more routed rounds with round 2 dropped after extraction, then replays its list round by round on
+the start and compares the netlists (about 11 minutes). The bench runs beside the reduced block's
+flow, and the block tests, both route lanes, the CI pass and the faults run side by side once the
+start is built (`scripts/side_by_side.py`). It needs the tools of this machine (OpenROAD, Yosys,
+Verilator, KLayout, OpenROAD-flow-scripts in `$FLOW_HOME`, the sign-off tool) and installs pytest with
+pip.
 
 ## Full-size runs
 
@@ -53,17 +56,38 @@ file and removes the flow's results from the first stage that a changed file fee
 |---|---|
 | `make imgpipe-final` | synthesis through routing of the full-size image pipeline |
 | `make imgpipe-start` | copies the routed start and extracts its SPEF for every corner |
-| `make imgpipe-signoff-start` | judges the start with sign-off in a fresh process |
+| `make imgpipe-signoff-start` | judges the start with sign-off in a fresh process (`RECORD=1` writes its figures to `runs/signoff.csv`) |
 | `make imgpipe-correlate` | the tool's start figures against the start's sign-off run, within 1 ps |
-| `make imgpipe-check` | the tool's own reading of the start, and the nets that its best physical candidates touch |
-| `make imgpipe-noise` | three unedited reroutes of those nets: the physical guard and the wirelength limit |
-| `make imgpipe-recover` | one pass of the tool on those nets (`ROUTE=0`: the Vt stage alone; `GUARD_PS=5` gives the physical guard in place of the noise run's) |
-| `make imgpipe-noise-pass` | three unedited reroutes of the nets that the pass rerouted: the wirelength limit, and a check of the guard that the pass used |
+| `make imgpipe-check` | the tool's own reading of the start, and the nets of the first round |
+| `make imgpipe-noise` | three unedited reroutes of those nets: the physical guards of each scenario and check |
+| `make imgpipe-recover` | one pass of the tool (`ROUTE=0`: the Vt stage alone; `GUARD_PS=5` gives one physical guard in place of the noise run's; `RESULT=NAME` names the output folder) |
+| `make imgpipe-noise-round` | three unedited reroutes of the nets of the pass's largest round, the check of its guards |
+| `make imgpipe-noise-pass` | three unedited reroutes of every net that the pass rerouted, the wirelength limit |
 | `make imgpipe-signoff-result` | streams the result's GDS and judges it with sign-off |
-| `make imgpipe-judge` | the four bars, from both sign-off runs (`NOISE_REPORT` names the noise run that sets the wirelength limit) |
-| `make imgpipe-chain` | all of the above, one after another, with the start's sign-off figures recorded in `runs/signoff.csv` |
+| `make imgpipe-deck` | the flow's KLayout deck over the whole die of the start and of the result |
+| `make imgpipe-judge` | the four bars, from both sign-off runs (`NOISE_REPORT` names the noise run that sets the wirelength limit, `DECK=1` judges the deck on the whole-die runs) |
+| `make imgpipe-release` | the release chain from an empty build tree: every target above in order, with a Vt-only pass beside the routed one, the guard's check and at most one rerun, and a record in `build/imgpipe/release/release.json` (`scripts/release.py`) |
 
+`NOFLOW=1` takes the start as it stands, and `ALONE=1` runs a target without the targets before it.
 `build/` can be a link to a folder outside the checkout, so that runs survive a fresh clone.
+
+## Release 1.0
+
+The package says 1.0. `make imgpipe-release` is the release chain, and it has not yet been run from a
+clean checkout, so release 1.0 is not made. Every figure below comes from the runs named with it, made
+step by step on this machine (with a swap file of 16 GB added by hand, which the release run must do
+without).
+
+| requirement | state |
+|---|---|
+| start with clocks near their limit | met: each clock's worst slow-corner setup slack is 5% to 10% of its period in the mode in which it clocks the most logic (run 2026-12-21-imgpipe-start-rebuilt) |
+| every sign-off check of the start passes | not met: clocks fails on port skew (known issues) |
+| leakage at least 15% lower, by sign-off | PASS2_LEAKAGE |
+| setup, hold, slew and capacitance no worse | PASS2_TIMING |
+| placement legal, no new DRC marker, wirelength within noise | PASS2_LAYOUT |
+| logic proved equal | PASS2_LOGIC |
+| tool time under 30 minutes a pass, reroutes aside | met: 20.5 minutes (run 2026-12-21-imgpipe-pass-rounds) |
+| release chain from a clean checkout | not run |
 
 ## Status
 
@@ -71,14 +95,17 @@ Figures name the run that made them; `runs/` holds the records.
 
 | item | state |
 |---|---|
-| specification, review table | written |
+| specification, user guide, review table | written; the guide was tried on the reduced block from a fresh folder (run 2026-12-21-user-guide-trial) |
 | image pipeline RTL and bench | written; every bench run passes on both sizes |
 | reduced image pipeline start | routed and judged: all 26 sign-off checks that apply pass (`signoff run signoff/imgpipe_mini.toml --record` of 2026-12-21, figures in `runs/signoff.csv`) |
-| full-size image pipeline start | routed and judged at core 975, pixel 1015 and bus 750 ps: worst slow-corner setup slack 62.9 ps (6.5%, inside the window), 25 checks pass, clocks fails at `out_sof`; frozen (run 2026-12-21-imgpipe-start-975) |
-| tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0005 ps on both, and every violation count equal (run 2026-12-21-imgpipe-pass-975) |
-| tool: physical stage | cropped ECO route with special wiring first, retry with FIXED neighbours (run 2026-12-21-eco-window); full size: 4 buffer removals routed clean, 61,139 held nets unchanged, and the stage stood after extraction (run 2026-12-21-imgpipe-pass-975) |
-| reduced block, Vt-only pass judged by sign-off | all four bars pass: typical leakage 12,317.1 -> 5,712.9 nW, -53.6% (run 2026-12-20-imgpipe_mini); in CI from a fresh clone at commit 6379fcf, 12,833.3 -> 6,196.5 nW, -51.7% |
-| full-size pass judged by sign-off | all four bars pass on the frozen 975 ps start: typical leakage 105,548.2 -> 45,245.3 nW, -57.1%, WNS and TNS no worse anywhere, no new violation, wirelength -20.4 um against a noise limit of +0.4 um, equiv and frozen pass; the result fails only the start's clocks check; 15.7 minutes of the tool's own time, reroutes aside, with CI beside it (run 2026-12-21-imgpipe-pass-975, pass 5, tool at commit f33e268, guard 6.950 ps from the noise run on the 50 nets of `legrandite check`). Passes 1 to 4 on the same start gave -39.4% to -55.4%, and the earlier pass on the 890 ps start is superseded (run 2026-12-21-imgpipe-pass) |
+| full-size image pipeline start | rebuilt at core 975, pixel 990 and bus 725 ps and frozen: core 7.2%, core on `pixel_clk` 8.6% and bus 9.2% of their periods, 25 sign-off checks pass and clocks fails on port skew, 58.8 ps against 48.75 (run 2026-12-21-imgpipe-start-rebuilt). The 975 ps start of run 2026-12-21-imgpipe-start-975 is superseded |
+| tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0005 ps on the 975 ps start (run 2026-12-21-imgpipe-pass-975) |
+| tool: physical stage in routed rounds | full size: two rounds of 22 moves each from two strips, each routed in 222 to 290 s and verified after extraction, then the tool-time budget ended the stage (run 2026-12-21-imgpipe-pass-rounds); reduced block: 25 rounds, and a dropped round and a replay round by round in `make test-rounds` |
+| tool: guards by scenario and check | the noise run on the first round's 50 nets measured 14.5 ps of setup loss at TT but 2.8 ps of hold loss at FF; one guard for all refused all 7,973 physical candidates (run 2026-12-21-imgpipe-pass-rounds) |
+| tool: bad input | a database that OpenROAD cannot load stops every command with status 2 and the file's name before any edit (`tests/unit/test_bad_input.py`) |
+| DRC over the whole die | DECK_STATE |
+| reduced block, Vt-only pass judged by sign-off | all four bars pass, -51.7% typical leakage by sign-off (run 2026-12-21-user-guide-trial; the same figure in CI from a fresh clone at commit 6379fcf) |
+| full-size pass judged by sign-off | PASS2_STATUS |
 | planted faults | 8 live rows caught, 2 marked gone (tests/faults/faults.tsv) |
 
 ## Known issues
