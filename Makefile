@@ -140,12 +140,14 @@ RECOVER_ARGS ?= $(if $(filter 1,$(ROUTE)),$(NOISE_ARGS),--no-route)
 %-result-gds: $(if $(ALONE),,%-recover)
 	$(PYTHON) scripts/stream_gds.py $(BUILD)/$*/$(RESULT)/result.def $(BUILD)/$*/$(RESULT)/result.gds
 
-# the result judged by sign-off in a fresh process, against the start
+# the result judged by sign-off in a fresh process, against the start; every check but record, which
+# compares a run's figures with those recorded for its name, and a result has none
+RESULT_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults
 SIGNOFF_ONLY ?=
 %-signoff-result: %-result-gds
 	$(PYTHON) scripts/result_signoff.py signoff/$*.toml --odb $(BUILD)/$*/$(RESULT)/result.odb \
 	  --gds $(BUILD)/$*/$(RESULT)/result.gds --out $(BUILD)/$*/$(RESULT)/$*-result.toml
-	signoff run $(BUILD)/$*/$(RESULT)/$*-result.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+	signoff run $(BUILD)/$*/$(RESULT)/$*-result.toml --only $(or $(SIGNOFF_ONLY),$(RESULT_CHECKS)) \
 	  --out $(BUILD)/signoff/$*-$(RESULT)
 
 # the flow's KLayout deck over the whole die of the start and of the result, one after the other

@@ -55,12 +55,16 @@ class Chain:
         with self.lock:
             print(f"release {time.monotonic() - self.started:7.0f} s: {text}", flush=True)
 
-    def make(self, name: str, target: str, *variables: str) -> bool:
-        """Runs one make target with its log, and records its time, status and the memory peak during it."""
-        command = ["make", "--no-print-directory", f"{self.block}-{target}", "ALONE=1", *variables]
+    def make(self, name: str, target: str, *variables: str, report: Path | None = None) -> bool:
+        """Runs one make target with its log, and records its time, status and the memory peak during it.
+
+        A sign-off run that fails a check still judges, so with report given the step stands when that
+        run wrote its report.json with a verdict; the bars decide the rest."""
+        command = ["make", "--no-print-directory", f"{self.block}-{target}", "NOFLOW=1", "ALONE=1", *variables]
         log = self.logs / f"{name}.log"
         self.say(f"{name}: {' '.join(command)} (log {log})")
         begin = time.monotonic()
+        begin_wall = time.time()
         peak_before = self.memory.peak_gb
         with open(log, "w") as stream:
             status = subprocess.call(command, stdout=stream, stderr=subprocess.STDOUT)
@@ -70,7 +74,12 @@ class Chain:
         with self.lock:
             self.steps.append(step)
         self.say(f"{name}: status {status} after {seconds / 60:.1f} min")
-        return status == 0
+        if report is None or status == 0:
+            return status == 0
+        verdict = signoff_verdict(report, begin_wall)
+        step["verdict"] = verdict
+        self.say(f"{name}: sign-off verdict {verdict}")
+        return verdict in ("PASS", "FAIL", "OPEN", "PARTIAL")
 
     def run(self, name: str, command: list[str]) -> bool:
         """Runs one command that is not a make target, as make() does."""
@@ -99,6 +108,18 @@ class Chain:
         for thread in threads:
             thread.join()
         return all(results.get(index, False) for index in range(len(jobs)))
+
+
+def signoff_verdict(report: Path, since: float) -> str:
+    """The verdict of a sign-off run's report.json written after since, or why there is none."""
+    if not report.is_file():
+        return "no report.json"
+    if report.stat().st_mtime < since:
+        return "report.json older than the run"
+    try:
+        return str(json.loads(report.read_text()).get("verdict") or "no verdict")
+    except json.JSONDecodeError:
+        return "report.json unreadable"
 
 
 def guard_check(used: Path | None, guard_ps: float | None, measured: Path) -> list:
@@ -162,10 +183,12 @@ def main() -> int:
 
     if ok:
         ok = chain.side_by_side(
-            lambda: chain.make("signoff_start", "signoff-start", "RECORD=1")
+            lambda: chain.make("signoff_start", "signoff-start", "RECORD=1",
+                       report=build / "signoff" / f"{block}-start" / "report.json")
             and chain.make("correlate", "correlate")
             and chain.make("vt_only", "recover", "ROUTE=0", "RESULT=result-vt")
-            and chain.make("signoff_vt", "signoff-result", "RESULT=result-vt", "SIGNOFF_ONLY=power"),
+            and chain.make("signoff_vt", "signoff-result", "RESULT=result-vt", "SIGNOFF_ONLY=power",
+                         report=build / "signoff" / f"{block}-result-vt" / "report.json"),
             guard_and_pass)
 
     # the wirelength limit beside the result's sign-off and the deck over the whole die, which follow
@@ -173,7 +196,8 @@ def main() -> int:
     if ok:
         ok = chain.side_by_side(
             lambda: chain.make("noise_pass", "noise-pass"),
-            lambda: chain.make("signoff_result", "signoff-result")
+            lambda: chain.make("signoff_result", "signoff-result",
+                       report=build / "signoff" / f"{block}-result" / "report.json")
             and chain.make("deck", "deck"))
     if ok:
         noise_pass = (build / block / "noise-pass" / "noise.txt").resolve()
