@@ -82,11 +82,11 @@ without).
 |---|---|
 | start with clocks near their limit | met: each clock's worst slow-corner setup slack is 5% to 10% of its period in the mode in which it clocks the most logic (run 2026-12-21-imgpipe-start-rebuilt) |
 | every sign-off check of the start passes | not met: clocks fails on port skew (known issues) |
-| leakage at least 15% lower, by sign-off | PASS2_LEAKAGE |
-| setup, hold, slew and capacitance no worse | PASS2_TIMING |
-| placement legal, no new DRC marker, wirelength within noise | PASS2_LAYOUT |
-| logic proved equal | PASS2_LOGIC |
-| tool time under 30 minutes a pass, reroutes aside | met: 20.5 minutes (run 2026-12-21-imgpipe-pass-rounds) |
+| leakage at least 15% lower, by sign-off | met: 105,706.2 -> 47,251.6 nW at TT, -55.3% (run 2026-12-21-imgpipe-pass-rounds, pass 2, tool at commit 4a4449f) |
+| setup, hold, slew and capacitance no worse | met: WNS and TNS no worse in any scenario, no new hold, slew or capacitance miss (same run) |
+| placement legal, no new DRC marker, wirelength within noise | met on sign-off's sampled deck windows: placement and routing pass, no new marker, wirelength -4.9 um against a noise limit of +6.2 um (same run); the whole die was not judged for this pass |
+| logic proved equal | met: equiv and frozen pass, with exactly the change list's 36 removals and 7,153 resized cells (same run) |
+| tool time under 30 minutes a pass, reroutes aside | met: 20.5 minutes, with 8.5 minutes of ECO routes beside it (run 2026-12-21-imgpipe-pass-rounds, pass 2, tool at commit 4a4449f) |
 | release chain from a clean checkout | not run |
 
 ## Status
@@ -105,52 +105,45 @@ Figures name the run that made them; `runs/` holds the records.
 | tool: bad input | a database that OpenROAD cannot load stops every command with status 2 and the file's name before any edit (`tests/unit/test_bad_input.py`) |
 | DRC over the whole die | DECK_STATE |
 | reduced block, Vt-only pass judged by sign-off | all four bars pass, -51.7% typical leakage by sign-off (run 2026-12-21-user-guide-trial; the same figure in CI from a fresh clone at commit 6379fcf) |
-| full-size pass judged by sign-off | PASS2_STATUS |
+| full-size pass judged by sign-off | all four bars pass on the rebuilt start: typical leakage -55.3% by sign-off with 7,145 Vt swaps, 36 buffer removals and 8 downsizes in two routed rounds, wirelength -4.9 um against a noise limit of +6.2 um, the guard held on the largest round (run 2026-12-21-imgpipe-pass-rounds, pass 2, tool at commit 4a4449f). The result fails the start's clocks check by the same port skew, 0.006 ps more |
 | planted faults | 8 live rows caught, 2 marked gone (tests/faults/faults.tsv) |
 
 ## Known issues
 
-1. The full-size image pipeline synthesises to 55,182 cells and places 61,127 after the tree and
-   repair (run 2026-12-21-imgpipe-start-975), above the planned 48,000. 6,662 are inverters, many of
-   them for the kit's QN-only flip-flops, and 8,116 are buffers, of which 4,545 are hold buffers
-   (4,160 after the tree, 385 at global route), counted in the start's netlist.
-2. The full-size start fails sign-off's clocks check: `out_sof`, `out_valid` and three settings
-   registers near the output ports hang on a long leaf wire of the core clock's tree, with 84.7 ps of
-   clock slew at TT (at most 60) and 73 ps of port skew at SS (at most 48.75). A buffer near them, fed
-   from the tree's root net, has not been tried, because it changes the clock tree stage of a frozen
-   block. The bus clock's worst setup slack is 86.0 ps, 11.5% of its 750 ps period, above the 10% that
-   the core clock's 62.9 ps (6.5%) keeps to (run 2026-12-21-imgpipe-start-975). Four earlier runs
-   missed the window (760, 820, 890 and 900 ps, run 2026-12-21-imgpipe-start).
-3. At full size an ECO route with its check and retry takes 7 to 25 minutes: 4 removed buffers took
-   170 s of routing and 211 s of route checks in one window of 6% of the die (run
-   2026-12-21-imgpipe-pass-975), 13 took 629 s and 430 s (run 2026-12-21-imgpipe-pass), each check
-   running the router's checker over the whole die, and 200 nets took 15 minutes for the first route
-   alone, because the changed nets' windows still cover 40% to 63% of the die. The
-   full-size pass is therefore held to 50 rerouted nets (`rerouted_nets` in its configuration). CI
-   runs the Vt stage alone on the reduced block; the physical stage runs there only in
-   `make test-route`.
-4. At the default `noise_radius_um` of 10 um nearly every physical candidate of the reduced block
-   reaches an endpoint within the guard of its bar and is refused as `near_bar`. With 0.5 um, the
-   physical stage of the reduced block was dropped after extraction because an endpoint outside the
-   reach lost 0.02 ps to a neighbour's reroute (run 2026-12-21-eco-window). On the reduced block the
-   physical stage has added at most 0.26 points of leakage over the Vt stage alone.
+1. The full-size image pipeline synthesises to 55,182 cells and places 61,146 after the tree and repair
+   (run 2026-12-21-imgpipe-start-rebuilt), above the planned 48,000. Many of the inverters serve the
+   kit's QN-only flip-flops, and 4,538 cells are hold buffers, 4,179 of them from the tree stage's
+   repair on estimated wires.
+2. The start fails sign-off's clocks check on port skew: `out_sof` and `out_valid` reach their clock
+   58.8 ps after the mean of the core clock's 34 port registers at SS, against 48.75 ps. They sit on
+   the tree of ungated registers, which the tree builder delays with eight chained buffers to meet the
+   insertion delay that it reckons for the macro tree, while the 32 `out_data` registers sit behind a
+   clock gate in that tree (424.7 against 357.8 ps already at the tree stage). Three settings of the
+   tree builder were tried on the start's placement after the slew was closed (a derate of those
+   buffers, leaving out the macros' insertion delay, and balancing levels), and none closed the gap
+   (run 2026-12-21-imgpipe-clock-leaf). The clock slew misses of the 975 ps start are closed.
+3. The physical stage's selection is slow at full size. Each round's greedy selection re-times every
+   scenario after every batch, and it took 249 s and 436 s of the first two rounds, so the 12-minute
+   tool-time budget admitted two rounds, 44 moves in all, and left 7,065 of 7,973 physical candidates
+   `not_reached` (run 2026-12-21-imgpipe-pass-rounds). The ECO routes themselves took 222 to 290 s a
+   round, a fifth of their budget.
+4. The physical stage has not paid for itself. On the rebuilt start its 44 moves saved 133 nW of
+   Liberty leakage at TT, and the slack that they took cost 21 Vt swaps, so the pass saved 57.11%
+   against 57.34% for the same pass with no physical move (tool's figures, run
+   2026-12-21-imgpipe-pass-rounds). On the reduced block, routed passes saved 51.2% and 50.7% against
+   51.7% for the Vt-only pass, by sign-off (run 2026-12-21-user-guide-trial). CI's own pass therefore
+   runs the Vt stage alone.
 5. CI's time depends on what else the machine runs. A fresh clone's `.ci/run` with an empty HOME at
-   commit 628c709 took 15.4 minutes (926 s) on a 15-core machine, with the full-size flow's placement and
-   clock tree running beside it: the reduced block's flow took 9.2 minutes with the bench (2.0) beside
-   it, and then the block tests, the ECO route test, the CI pass with its sign-off runs and the faults
-   took 6.1 minutes side by side. At commit 6379fcf it took 15.2 minutes (912 s) beside a full-size
-   pass, at commit c3872c6 17.5 minutes (1,049 s) beside another, and at commit f827896 14.2 minutes
-   (854 s) with nothing beside it. An earlier fresh clone took 29 minutes beside the full-size detailed
-   routing, over the 20-minute aim. `make -j` is not used: under it the flow's own Makefile stops with
-   "No rule to make target 2_1_floorplan.sdc".
-6. The Vt stage's time depends on how often it backs out and on the load beside it. On the 975 ps
-   start it took 455 s (7.6 minutes, budget 10) and the pass 13.5 minutes of the tool's own time,
-   reroutes aside (budget 30), in pass 3, and 8.8 and 15.7 minutes in pass 5 with a CI run beside it,
-   where the first pass, which backed out far more, took 10.3 and 17.1 minutes (run
-   2026-12-21-imgpipe-pass-975). On the 890 ps start, whose worst slack was negative, the Vt stage
-   took 41 minutes (run 2026-12-21-imgpipe-pass). Each back-out round re-times every scenario, and a true-up
-   remakes every cell swapped in place, because swapMaster left endpoints up to 0.42 ps off a fresh
-   session.
+   commit 0ee30ce took 22.9 minutes (1,371 s), over the 20-minute aim, with two full-size noise runs and
+   a whole-die deck run beside it: the reduced block's flow took 13.6 minutes with the bench beside it,
+   and then the routed rounds' lane, the longest, 9.0 minutes. At commit f827896, before the rounds'
+   lane, it took 14.2 minutes with nothing beside it. `make -j` is not used: under it the flow's
+   own Makefile stops with "No rule to make target 2_1_floorplan.sdc".
+6. The Vt stage can still back out swaps that it cannot charge to a cause. When no swap of a batch lies
+   on a failing endpoint's path, on its launch or capture clock path, on a net of a cell of it or on
+   a net of the driver of one of its side inputs, a round backs out the slower half of the batch. On
+   the 975 ps start the fifth pass halved no batch (run 2026-12-21-imgpipe-pass-975). A cause further
+   from the path, such as a slew that travels three cells, would still end in a halving.
 7. Some Vt groups hold two drive strengths, because the kit's LEF for them is identical apart from the
    name (CKINVDCx5p33 and x8, the ICGx*DC cells, INVxp33 and INVxp67). A swap inside such a group is
    legal, but replay's rule of "the target's flavour at the present size" cannot tell sizes apart
@@ -161,74 +154,52 @@ Figures name the run that made them; `runs/` holds the records.
    `bus_ready` is low, so software sees an APPLY only as a held-off access.
 9. The stock flow's power recovery calls `report_power` without a scene, which stops a run with two
    corners. The flow wraps `report_power` to report the slow corner (`flow/pre_grt.tcl`).
-10. `pixel.sdc` names the clock-select gate as synthesis names it (`*core_clock/_4_/Y`), which another
-    Yosys version could change.
+10. The periods are written once in `sdc/periods.tcl` for the flow, the pass and sign-off's SDCs, but
+    the design description (`imgpipe.json`) repeats them for sign-off's clock table and bench runs,
+    because JSON cannot read another file. `tests/unit/test_periods.py` fails if the two differ.
+    Sign-off's input hashes do not cover `periods.tcl`, so the judge's same-SDC test would not see a
+    changed period between the start's and the result's runs.
 11. Sign-off's power check gives leakage at the typical corner only. The judge prints slow- and
     fast-corner leakage from Liberty's state average, for information.
 12. A second draw of sign-off's mutants on the full RTL (`--seed 2`) caught 13 of 20 in control logic,
-    under the 14 needed; the default draw passes (28 of 30, 16 of 20).
+    under the 14 needed; the default draw passes.
 13. The result netlist of a pass with physical moves is written from the flattened ECO database, with
-    plain names and new `ECOFILL_` fillers. Sign-off's equiv and frozen checks passed on the full-size
-    result with 13 buffer removals (run 2026-12-21-imgpipe-pass).
-14. `config.py` insists that every configured file exists; `cli.py` works around it for `--noise` and
-    `--nets` by replacing the reader's file check for those keys.
-15. On the superseded 890 ps start the tool counted no capacitance miss at TT where sign-off counted
+    plain names and new `ECOFILL_` fillers.
+14. On the superseded 890 ps start the tool counted no capacitance miss at TT where sign-off counted
     one (`bus_reset_bus/_3_/Y`, 46.48 fF against 46.08). A plain OpenSTA session on the same files
-    reported no miss either, so the difference lies in how sign-off's session judges the limit, which
-    was not found. The 975 ps start has no capacitance miss, and every count agrees there.
-16. Sign-off's drc check runs the deck on 45 of the full-size die's 224 windows.
-17. A command on a database that the timer cannot load (an empty one, say) stops with status 1 and the
-    timer's message (`ORD-0054`), not with status 2 and the file's name.
-18. The flow merges the GDS again on every call, with a new date inside, so the start's make target
+    reported no miss either, and the cause was not found.
+15. DECK_KI
+16. The flow merges the GDS again on every call, with a new date inside, so the start's make target
     copies the GDS only with a changed database.
-19. The first three passes on the 975 ps start took their physical guard, 5.0 ps, from the command
-    line (`--guard`). The noise run on `legrandite check`'s 50 nets, run afterwards, measured 6.950 ps,
-    and the fourth pass, with that guard, gave exactly the third's netlist. The noise run on the
-    passes' own 12 rerouted nets measured 4.581 ps (run 2026-12-21-imgpipe-pass-975). The pass on the 890 ps
-    start used 2.0 ps against a measured 3.184 ps and was not run again.
-20. The 890 ps result failed sign-off's grid check, because the 26 fillers that the ECO put in freed
-    sites had their supply pins open. The tool now ties them, and grid passes on the 975 ps result
-    (run 2026-12-21-imgpipe-pass-975).
-21. When the start's worst setup slack is negative, the floor of every endpoint at or above it is
-    below zero, and a pass may add setup misses while WNS and TNS improve: the full-size pass took
-    func/SS from 4 to 12 misses with WNS -6.28 -> -3.13 ps and TNS -10.93 -> -9.04 ps. The bars do
-    not count setup misses.
-22. The reduced start's worst slow-corner setup slack is 5.3 ps at func/SS (run
-    2026-12-21-imgpipe_mini-route), below the 5% to 10% of the 440 ps core period (22 to 44 ps) that
-    a start must have. Earlier starts had 2.4 and 3.8 ps. Sign-off's slack check, which asks for no
-    negative slack, passes.
-23. An edited session keeps the I/O reference registers that sign-off's SDC helper chose when the
+17. The noise run's guard counts the loss of every endpoint, whatever its room. On the rebuilt start
+    the largest setup loss, 14.5 ps at TT, fell on endpoints with over 600 ps of slack, while
+    endpoints with under 90 ps of setup slack at SS lost at most 3.1 ps (run
+    2026-12-21-imgpipe-pass-rounds). The
+    guards by scenario and check keep this from refusing every hold-bound move, but the setup guards
+    (8.0 ps at SS, 13.6 at FF and 14.5 at TT) still refuse 701 moves as `near_bar`.
+18. When the start's worst setup slack is negative, the floor of every endpoint at or above it is below
+    zero, and a pass may add setup misses while WNS and TNS improve. The bars do not count setup
+    misses.
+19. The reduced start's worst slow-corner setup slack is 5.3 ps at func/SS, below the 5% to 10% of the
+    440 ps core period that a start must have. Sign-off's slack check, which asks for no negative
+    slack, passes.
+20. An edited session keeps the I/O reference registers that sign-off's SDC helper chose when the
     start's SDC was read, and a fresh load of the edited layout can choose others, which moves every
-    port path of that clock a little (0.0906 ps on ten output ports of the reduced block after 300
-    swaps). `test_true_up.py::test_true_up_gives_the_timing_of_a_fresh_session` fails on it and
-    stays in as an expected failure. It is not strict: on the reduced start rebuilt on a 15-core
-    machine its 300 swaps left 0.0001 ps, and the test passed. The pass therefore takes its
-    verdict and end figures from fresh workers on `result.odb`, and notes the largest difference,
-    but its guards during the stages still use the start's choice.
-24. A route check takes up to 15 GB at full size (run 2026-12-21-imgpipe-pass-975). Three noise
-    reroutes side by side on the 50 nets of `legrandite check` ran six router sessions of 7 to 8.7 GB
-    and filled the machine's 47 GB and 17 GB of swap, and that run was lost to a machine stop, so the
-    image pipeline's configuration sets `noise_parallel = 2`. Swap files of 16 and 24 GB were added
-    by hand on that machine. The timing workers start only after the reroutes.
-25. A pass with its reroute on the reduced block made no physical move (`make imgpipe_mini-judge
-    ROUTE=1` with `rerouted_nets = 20`, run on 2026-12-21 with no record of its own in `runs/`): 649 of its 732 physical candidates touch a net
-    outside the noise run's 20 nets, and all 24 inside reach an endpoint within the guard of its bar
-    (`near_bar`), because the start's worst setup slack is a few picoseconds and the repair leaves many
-    endpoints near it. CI therefore covers the physical stage with the block test that plants a failed
-    route (a physical guard of 1.5 ps and a reach of 0.5 um), and its own pass runs the Vt stage
-    alone.
-26. The Vt stage can still back out swaps that it cannot charge to a cause. When no swap of a batch lies
-    on a failing endpoint's path, on its launch or capture clock path, on a net of a cell of it or on
-    a net of the driver of one of its side inputs, a round backs out the slower half of the batch.
-    The first pass on the 975 ps start did so for 6,018 of its 8,791 back-outs, because the blame read
-    neither the capture clock path (six flip-flops swapped on the worst endpoint's capture leaf net
-    took 1.58 ps from it) nor side inputs. With both read, the third pass kept 6,246 swaps and one
-    halving of 937 remained. It was traced to a buffer two cells off the path, whose slower output
-    slew reached the path through a side input (0.31 ps). With the drivers of side inputs read as
-    well, the fifth pass halved no batch and kept 7,156 swaps (run 2026-12-21-imgpipe-pass-975). A
-    cause further from the path, such as a slew that travels three cells, would still end in a
-    halving.
-27. Downsizing made no move at full size. Of the downsizes that touch only the net set's 50 nets, 18
-    reach an endpoint within the guard of its bar (`near_bar`) and 12 share a net with another move
-    (`shared_net`), and 107 downsizes of cells with a clock pin are refused as `clock_pin` (run
-    2026-12-21-imgpipe-pass-975, pass 5). The physical stage saved 326.8 nW with 4 buffer removals.
+    port path of that clock a little (0.92 ps on `out_data[0]` at func/FF in the full-size pass of run
+    2026-12-21-imgpipe-pass-rounds). `test_true_up.py::test_true_up_gives_the_timing_of_a_fresh_session`
+    fails on it and stays in as an expected failure, not strict. The pass takes its verdict and end
+    figures from fresh workers on `result.odb` and notes the largest difference, but its guards during
+    the stages use the start's choice.
+21. A route check takes up to 15 GB at full size, and two noise reroutes run side by side
+    (`noise_parallel = 2`). A swap file of 16 GB was added by hand on this machine during development,
+    and none of the runs named here was checked for running without it.
+22. A downsized cell beside a new `ECOFILL_` filler can add markers of rules that the kit's own cells
+    break everywhere (`M1.S.2`, `V1.S.4`). Sign-off does not judge those rules, but the whole-die deck
+    bar counts every marker, and a routed pass on the reduced block failed it on three such markers
+    (run 2026-12-21-user-guide-trial).
+23. `legrandite noise` stops with status 1 and writes no report when an unedited reroute fails its
+    route check twice, and the wirelength bar then cannot be judged. This happened on the union of 217
+    nets of a routed pass on the reduced block, on a corner-spacing marker between two of the rerouted
+    nets (run 2026-12-21-user-guide-trial).
+24. Release 1.0 has not been run from a clean checkout (`make imgpipe-release`), so no figure here comes
+    from a release run.
