@@ -103,7 +103,7 @@ Figures name the run that made them; `runs/` holds the records.
 | tool: physical stage in routed rounds | full size: two rounds of 22 moves each from two strips, each routed in 222 to 290 s and verified after extraction, then the tool-time budget ended the stage (run 2026-12-21-imgpipe-pass-rounds); reduced block: 25 rounds, and a dropped round and a replay round by round in `make test-rounds` |
 | tool: guards by scenario and check | the noise run on the first round's 50 nets measured 14.5 ps of setup loss at TT but 2.8 ps of hold loss at FF; one guard for all refused all 7,973 physical candidates (run 2026-12-21-imgpipe-pass-rounds) |
 | tool: bad input | a database that OpenROAD cannot load stops every command with status 2 and the file's name before any edit (`tests/unit/test_bad_input.py`) |
-| DRC over the whole die | DECK_STATE |
+| DRC over the whole die | not landed: the deck bar is still judged on sign-off's 45 sampled windows of the full-size die's 224. The flow's KLayout deck run flat on one thread over the whole full-size die went past three hours, and a run over every window in parallel is being written |
 | reduced block, Vt-only pass judged by sign-off | all four bars pass, -51.7% typical leakage by sign-off (run 2026-12-21-user-guide-trial; the same figure in CI from a fresh clone at commit 6379fcf) |
 | full-size pass judged by sign-off | all four bars pass on the rebuilt start: typical leakage -55.3% by sign-off with 7,145 Vt swaps, 36 buffer removals and 8 downsizes in two routed rounds, wirelength -4.9 um against a noise limit of +6.2 um, the guard held on the largest round (run 2026-12-21-imgpipe-pass-rounds, pass 2, tool at commit 4a4449f). The result fails the start's clocks check by the same port skew, 0.006 ps more |
 | planted faults | 8 live rows caught, 2 marked gone (tests/faults/faults.tsv) |
@@ -168,7 +168,9 @@ Figures name the run that made them; `runs/` holds the records.
 14. On the superseded 890 ps start the tool counted no capacitance miss at TT where sign-off counted
     one (`bus_reset_bus/_3_/Y`, 46.48 fF against 46.08). A plain OpenSTA session on the same files
     reported no miss either, and the cause was not found.
-15. DECK_KI
+15. Sign-off's drc check runs the deck on 45 of the full-size die's 224 windows, and the deck bar is
+    judged on those windows only, so a new marker elsewhere would not be seen. The flow's deck run flat
+    on one thread over the whole die had not finished after three hours.
 16. The flow merges the GDS again on every call, with a new date inside, so the start's make target
     copies the GDS only with a changed database.
 17. The noise run's guard counts the loss of every endpoint, whatever its room. On the rebuilt start
