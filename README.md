@@ -136,8 +136,9 @@ Figures name the run that made them; `runs/` holds the records.
 5. CI's time depends on what else the machine runs. A fresh clone's `.ci/run` with an empty HOME at
    commit 0ee30ce took 22.9 minutes (1,371 s), over the 20-minute aim, with two full-size noise runs and
    a whole-die deck run beside it: the reduced block's flow took 13.6 minutes with the bench beside it,
-   and then the routed rounds' lane, the longest, 9.0 minutes. At commit f827896, before the rounds'
-   lane, it took 14.2 minutes with nothing beside it. `make -j` is not used: under it the flow's
+   and then the routed rounds' lane, the longest, 9.0 minutes. At commit 3161743 it took 20.3 minutes
+   (1,218 s) with whole-die deck runs beside it: the flow 9.0 minutes and the rounds' lane 11.1. At
+   commit f827896, before the rounds' lane, it took 14.2 minutes with nothing beside it. `make -j` is not used: under it the flow's
    own Makefile stops with "No rule to make target 2_1_floorplan.sdc".
 6. The Vt stage can still back out swaps that it cannot charge to a cause. When no swap of a batch lies
    on a failing endpoint's path, on its launch or capture clock path, on a net of a cell of it or on
