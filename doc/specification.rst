@@ -685,7 +685,10 @@ take a block through these steps, each in a fresh process:
    its LEFs, and run sign-off on the result with the same SDCs and corners. Its configuration names the
    start's final netlist as ``files.synth`` and the start database as ``[frozen]`` ``start``, keeping
    ``ports``, ``logic``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``.
-8. Run the flow's DRC deck over the whole die of the start and of the result.
+8. Run the flow's DRC deck over the whole die of the start and of the result with
+   ``scripts/deck_die.py`` (``make BLOCK-deck``). It cuts the die into sign-off's windows and runs
+   ``--threads`` of them side by side, at about 450 MB each. At full size, eight side by side took
+   about 11 minutes for each layout.
 9. Compare the two sign-off runs and the two deck runs.
 
 Judging
@@ -732,8 +735,10 @@ proves nothing about the start.
        ``opens`` and ``shorts``
      - every result marker matches a start marker, and ``opens`` and ``shorts`` pass
    * - deck
-     - ``drc``: the markers in ``drc/violations.txt`` by rule and box, and ``lvs``
-     - every result marker matches a start marker, and ``lvs`` passes
+     - the markers in ``markers.tsv`` of the whole-die deck runs of the start and the result, by rule,
+       layer and box, their ``deck.json``, and ``lvs``
+     - every result marker matches a start marker, both runs finished with the same deck, mode and die
+       outline, and ``lvs`` passes
    * - wirelength
      - ``routing``: figure ``wire_length_um``
      - the growth over the start is no larger than the largest growth that the noise run on the
@@ -749,10 +754,19 @@ each start marker matches at most one. The rule names of the ASAP7 deck carry th
 (``router_violations``, ``drc_violations``, ``drc_stock_markers``) are printed for information only,
 because a pass that clears one marker and makes another would keep the totals equal.
 
-Note that the ASAP7 deck runs on a sample of 10 um windows drawn from the wire density, so the start
-and the result can be checked on slightly different windows. Run both with the same seed. A marker in a
-window that only the result's run checked has no match and fails the bar, and that is kept strict on
-purpose.
+Sign-off's drc check runs the ASAP7 deck on a sample of its 10 um windows drawn from the wire density
+(45 of the full-size die's 224), so a new marker outside the sample would pass unseen. The deck bar is
+therefore judged on ``scripts/deck_die.py``, which runs the same deck in the same way on every window of
+the same grid. The deck runs flat, without its tile and thread settings. Pin shapes on metal and via
+layers count as metal, each SRAM is drawn as its LEF pins, and the nearest tap cell is added to each
+window. A marker is kept from the window that holds the lower left corner of its box, and is written as
+that box rounded to 0.001 um. Its layer is the first word of its rule name, or the second where the
+name begins with ``SRAM``, and the rule that the deck leaves unnamed takes ``M1.S.2`` from its
+description. The bar fails on any of these: a deck run that did not finish, a missing or unreadable
+``markers.tsv`` or ``deck.json``, a marker count that differs from the run record, or two runs with
+different decks, modes or die outlines. Without ``--deck-start`` and ``--deck-result`` the bar is
+judged on sign-off's sampled windows alone, and its line says so. The deck run flat over the whole
+full-size die at once had not finished after three hours, which is why it runs window by window.
 
 Budgets
 -------

@@ -220,25 +220,27 @@ Running a block
 ---------------
 
 Run each step in a fresh process, in this order. Steps 3, 5 and 6 reroute nets and are the long ones.
-The times below are from the passes on the full-size image pipeline in run
-2026-12-21-imgpipe-pass-975. They were run before the physical stage worked in rounds, and each routed
-4 buffer removals in one round, so a pass with several rounds takes longer.
+The times below are from the full-size image pipeline's pass in routed rounds (run
+2026-12-21-imgpipe-pass-rounds, pass 2), its start (run 2026-12-21-imgpipe-start-rebuilt) and its deck
+runs (run 2026-12-21-deck-whole-die), on a 15-core machine shared with other work.
 
-====  ===============================================  ==================  =======  ========
-step  command                                          time at full size   memory   pass
-====  ===============================================  ==================  =======  ========
-1     ``signoff run`` on the start, then correlation   6.6 and 2 min                1
-2     ``legrandite check``                             2.2 min             8 GB     1
-3     ``legrandite noise`` on 50 nets, 2 at a time     43.5 min            14.9 GB  4
-4     ``legrandite recover``                           22.9 min            14.9 GB  5
-5, 6  ``legrandite noise`` on the pass's 12 nets       19.9 to 23.3 min    14.9 GB  1 and 5
-7     the result's GDS and ``signoff run``             9.1 min                      1
-8     the deck over the whole die                      not yet run
-9     ``python3 -m legrandite.judge``                  0.3 min                      1
-====  ===============================================  ==================  =======  ========
+====  ===============================================  ==================  =======
+step  command                                          time at full size   memory
+====  ===============================================  ==================  =======
+1     ``signoff run`` on the start                     7.6 min             10.1 GB
+2     ``legrandite check``                             2.4 min             8 GB
+3     ``legrandite noise`` on 50 nets, 2 at a time     41 min              14.9 GB
+4     ``legrandite recover``, two rounds               29.1 min            14.9 GB
+5     ``legrandite noise`` on the largest round        25.2 min            14.9 GB
+6     ``legrandite noise`` on the 102 rerouted nets    25.3 min            14.9 GB
+7     the result's GDS and ``signoff run``             8.8 min             10.1 GB
+8     the deck over the whole die, 8 windows at once   11 min each         3.4 GB
+9     ``python3 -m legrandite.judge``                  0.5 min
+====  ===============================================  ==================  =======
 
-Memory is that of the largest process, the six workers together in step 2 and a route check in the
-others. Of the 22.9 minutes of step 4, 15.7 were the tool's own time and the rest the ECO route. On the
+Memory is that of the largest process, the six workers together in step 2, a route check in steps 3
+to 6 and all windows together in step 8. Of the 29.1 minutes of step 4, 20.5 were the tool's own time
+and 8.5 the ECO routes of its two rounds. On the
 reduced block (about 3,700 cells) every step takes minutes: check 19 s, a routed pass of 25 rounds of 10
 nets 14.5 minutes, a noise run on 11 nets 2.5 minutes and a sign-off run about 2 minutes (run
 2026-12-21-user-guide-trial). Steps 1 and 3 can run side by side, and so can step 7 and steps 5 and 6,
@@ -391,10 +393,12 @@ layouts:
    python3 $LEGRANDITE/scripts/deck_die.py --gds start/6_final.gds --out deck-start
    python3 $LEGRANDITE/scripts/deck_die.py --gds result/result.gds --out deck-result
 
-Each folder is emptied first and receives ``markers.tsv`` and a run record ``deck.json``. ``--parts N``
-shares the rules out between N KLayout processes, ``--lef`` names the LEF of a macro that the GDS holds
-as an empty cell, and ``--timeout`` (240 minutes) stops a run that does not finish. On the reduced
-block one run took 6.9 minutes and 0.9 GB (run 2026-12-21-user-guide-trial).
+Each folder is emptied first and receives ``markers.tsv`` and a run record ``deck.json``. The script
+cuts the die into sign-off's 10 um windows and runs ``--threads`` of them side by side, at about 450 MB
+each, because the deck run flat over a whole full-size die at once had not finished after three
+hours. ``--lef`` names the LEF of a macro that the GDS holds as an empty cell, and ``--timeout`` (120
+minutes) stops a run that does not finish. At full size, eight windows side by side took about 11
+minutes for each layout (run 2026-12-21-deck-whole-die).
 
 9. Judge
 ~~~~~~~~

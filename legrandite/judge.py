@@ -459,18 +459,113 @@ def totals(start: Run, result: Run, check, *names) -> str:
     return ", ".join(parts)
 
 
-def judge_deck(start: Run, result: Run) -> Bar:
-    markers = [deck_markers(run) for run in (start, result)]
-    new = unmatched(*markers)
+def judge_deck(start: Run, result: Run, deck_runs=None) -> Bar:
+    """On the whole-die deck runs where given, else on sign-off's sampled windows."""
+    if deck_runs is None:
+        markers = [deck_markers(run) for run in (start, result)]
+        new = unmatched(*markers)
+        where, changed = "sign-off's sampled windows only, not the whole die", []
+    else:
+        runs = [read_deck_run(folder, label) for folder, label in zip(deck_runs, ("start", "result"))]
+        # Windows cut from another outline see other margins, so their markers would not compare.
+        for key, what in (("deck_sha256", "decks"), ("mode", "modes"), ("die_um", "die outlines")):
+            if runs[0][key] != runs[1][key]:
+                raise Unjudged(f"the deck runs used different {what}: {runs[0][key]} and {runs[1][key]}")
+        markers = [run["markers"] for run in runs]
+        new = unmatched_boxes(*markers)
+        where, changed = "the whole die", rule_changes(*markers)
     lvs = result.check("lvs")
     failed = [f"{item.get('name')}: {item.get('text')}" for item in lvs["items"] if item.get("status") != "pass"]
     lvs_passed = lvs.get("status") == "pass" and not failed
-    text = (f"markers {len(markers[0])} -> {len(markers[1])}, {len(new)} without a match at the start"
-            f" ({totals(start, result, 'drc', 'drc_violations', 'drc_stock_markers')})")
+    sampled = totals(start, result, "drc", "drc_violations", "drc_stock_markers")
+    text = (f"{where}: markers {len(markers[0])} -> {len(markers[1])}, {len(new)} without a match at the start"
+            f" ({'' if deck_runs is None else 'sign-off windows: '}{sampled})")
     if new:
         text += f"; new: {', '.join(marker_text(marker) for marker in new[:3])}"
+    if changed:
+        text += f"; by rule, for information: {', '.join(changed[:5])}" + (", ..." if len(changed) > 5 else "")
     text += f"; lvs {lvs.get('status')}" + (f" ({'; '.join(failed[:3])})" if failed else "")
     return Bar("layout/deck", not new and lvs_passed, text)
+
+
+DECK_HEADER = ("rule", "layer", "x0_um", "y0_um", "x1_um", "y1_um")
+
+
+def read_deck_run(folder, label) -> dict:
+    """The run record and markers of one whole-die deck run; a run that did not finish cannot be judged."""
+    folder = Path(folder)
+    record_path, markers_path = folder / "deck.json", folder / "markers.tsv"
+    if not record_path.is_file():
+        raise Unjudged(f"{label}'s deck run: {record_path} is missing")
+    try:
+        record = json.loads(record_path.read_text())
+    except (OSError, ValueError) as error:
+        raise Unjudged(f"{label}'s deck run: {record_path} is not readable JSON ({error})") from None
+    if not isinstance(record, dict):
+        raise Unjudged(f"{label}'s deck run: {record_path} holds no run record")
+    if record.get("status") != "finished":
+        message = record.get("message") or "no message"
+        raise Unjudged(f"{label}'s deck run did not finish (status {record.get('status')}: {message})")
+    for key in ("deck_sha256", "mode", "die_um", "marker_total"):
+        if record.get(key) in (None, ""):
+            raise Unjudged(f"{label}'s deck run: {record_path} has no {key}")
+    if not markers_path.is_file():
+        raise Unjudged(f"{label}'s deck run: {markers_path} is missing")
+
+    lines = markers_path.read_text().splitlines()
+    if not lines or tuple(lines[0].split("\t")) != DECK_HEADER:
+        raise Unjudged(f"{label}'s deck run: {markers_path} does not begin with the header {' '.join(DECK_HEADER)}")
+    markers = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(DECK_HEADER) or not fields[0] or not fields[1]:
+                raise ValueError(f"{len(fields)} fields, not RULE LAYER X0 Y0 X1 Y1")
+            box = tuple(float(field) for field in fields[2:])
+            if not all(math.isfinite(value) for value in box) or box[0] > box[2] or box[1] > box[3]:
+                raise ValueError(f"no box in {' '.join(fields[2:])}")
+        except ValueError as error:
+            raise Unjudged(f"{label}'s deck run: {markers_path} line {number} cannot be read ({error})") from None
+        markers.append((fields[0], fields[1], box))
+    if len(markers) != record["marker_total"]:
+        raise Unjudged(f"{label}'s deck run: {markers_path} lists {len(markers)} markers and {record_path} "
+                       f"{record['marker_total']}")
+    return dict(record, markers=markers)
+
+
+def rule_changes(start_markers, result_markers) -> list[str]:
+    counts = [{}, {}]
+    for side, markers in enumerate((start_markers, result_markers)):
+        for rule, *_ in markers:
+            counts[side][rule] = counts[side].get(rule, 0) + 1
+    return [f"{rule} {counts[0].get(rule, 0)} -> {counts[1].get(rule, 0)}"
+            for rule in sorted(counts[0].keys() | counts[1].keys()) if counts[0].get(rule) != counts[1].get(rule)]
+
+
+def unmatched_boxes(start_markers, result_markers) -> list[tuple]:
+    """As unmatched, through an index on the box's lower left corner, for the tens of thousands of
+    markers that a whole die gives."""
+    step = round(MATCH_UM * 1000)
+    free = {}
+    for rule, layer, place in start_markers:
+        corner = (round(place[0] * 1000), round(place[1] * 1000))
+        free.setdefault((rule, layer, corner), []).append(place)
+    left = []
+    for rule, layer, place in result_markers:
+        x, y = round(place[0] * 1000), round(place[1] * 1000)
+        found = None
+        # Look at the exact corner first, then at its neighbours within the tolerance.
+        for dx, dy in sorted(((dx, dy) for dx in range(-step, step + 1) for dy in range(-step, step + 1)),
+                             key=lambda move: abs(move[0]) + abs(move[1])):
+            candidates = free.get((rule, layer, (x + dx, y + dy)), [])
+            match = next((index for index, other in enumerate(candidates)
+                          if all(abs(a - b) <= MATCH_UM + 1e-9 for a, b in zip(place, other))), None)
+            if match is not None:
+                found = candidates.pop(match)
+                break
+        if found is None:
+            left.append((rule, layer, place))
+    return left
 
 
 def judge_wirelength(start: Run, result: Run, limit_um, noise_report=None) -> Bar:
@@ -551,7 +646,7 @@ def judge_logic(result: Run, changes, rerouted) -> Bar:
 # Comparison
 
 def compare(start_folder, result_folder, config=None, changes=None, rerouted=None, wirelength_limit_um=None,
-            noise_report=None, show=None) -> list[Bar]:
+            noise_report=None, show=None, deck_runs=None) -> list[Bar]:
     """Every bar in order; a bar that cannot be judged fails."""
     start, result = Run(start_folder, "start"), Run(result_folder, "result")
     bars = []
@@ -571,7 +666,7 @@ def compare(start_folder, result_folder, config=None, changes=None, rerouted=Non
     judge("timing/slew_cap", lambda: judge_electrical(start, result))
     judge("layout/placement", lambda: judge_placement(result))
     judge("layout/routing", lambda: judge_routing(start, result))
-    judge("layout/deck", lambda: judge_deck(start, result))
+    judge("layout/deck", lambda: judge_deck(start, result, deck_runs))
     judge("layout/wirelength", lambda: judge_wirelength(start, result, wirelength_limit_um, noise_report))
     judge("logic", lambda: judge_logic(result, changes, rerouted))
     return bars
@@ -600,7 +695,12 @@ def main(argv=None) -> int:
     parser.add_argument("--changes", type=Path, help="the pass's changes.tcl")
     parser.add_argument("--rerouted", type=Path, help="the pass's rerouted_nets.txt (default: beside --changes)")
     parser.add_argument("--noise", type=Path, help="report of legrandite noise on the pass's rerouted nets")
+    parser.add_argument("--deck-start", type=Path, help="output folder of scripts/deck_die.py on the start")
+    parser.add_argument("--deck-result", type=Path, help="output folder of scripts/deck_die.py on the result")
     arguments = parser.parse_args(argv)
+    if (arguments.deck_start is None) != (arguments.deck_result is None):
+        parser.error("--deck-start and --deck-result go together")
+    deck_runs = (arguments.deck_start, arguments.deck_result) if arguments.deck_start else None
 
     rerouted = arguments.rerouted
     if rerouted is None and arguments.changes is not None:
@@ -611,7 +711,7 @@ def main(argv=None) -> int:
         print(f"{bar.name:18} {'pass' if bar.passed else 'FAIL'}  {bar.text}", flush=True)
 
     bars = compare(arguments.start, arguments.result, config=arguments.config, changes=arguments.changes,
-                   rerouted=rerouted, noise_report=arguments.noise, show=show)
+                   rerouted=rerouted, noise_report=arguments.noise, show=show, deck_runs=deck_runs)
     passed, text = verdict(bars)
     print(f"verdict {text}", flush=True)
     return 0 if passed else 1

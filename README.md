@@ -84,7 +84,7 @@ without).
 | every sign-off check of the start passes | not met: clocks fails on port skew (known issues) |
 | leakage at least 15% lower, by sign-off | met: 105,706.2 -> 47,251.6 nW at TT, -55.3% (run 2026-12-21-imgpipe-pass-rounds, pass 2, tool at commit 4a4449f) |
 | setup, hold, slew and capacitance no worse | met: WNS and TNS no worse in any scenario, no new hold, slew or capacitance miss (same run) |
-| placement legal, no new DRC marker, wirelength within noise | met on sign-off's sampled deck windows: placement and routing pass, no new marker, wirelength -4.9 um against a noise limit of +6.2 um (same run); the whole die was not judged for this pass |
+| placement legal, no new DRC marker, wirelength within noise | met: placement and routing pass, no deck marker without a match at the start over the whole die (run 2026-12-21-deck-whole-die), wirelength -4.9 um against a noise limit of +6.2 um (same run) |
 | logic proved equal | met: equiv and frozen pass, with exactly the change list's 36 removals and 7,153 resized cells (same run) |
 | tool time under 30 minutes a pass, reroutes aside | met: 20.5 minutes, with 8.5 minutes of ECO routes beside it (run 2026-12-21-imgpipe-pass-rounds, pass 2, tool at commit 4a4449f) |
 | release chain from a clean checkout | not run |
@@ -103,7 +103,7 @@ Figures name the run that made them; `runs/` holds the records.
 | tool: physical stage in routed rounds | full size: two rounds of 22 moves each from two strips, each routed in 222 to 290 s and verified after extraction, then the tool-time budget ended the stage (run 2026-12-21-imgpipe-pass-rounds); reduced block: 25 rounds, and a dropped round and a replay round by round in `make test-rounds` |
 | tool: guards by scenario and check | the noise run on the first round's 50 nets measured 14.5 ps of setup loss at TT but 2.8 ps of hold loss at FF; one guard for all refused all 7,973 physical candidates (run 2026-12-21-imgpipe-pass-rounds) |
 | tool: bad input | a database that OpenROAD cannot load stops every command with status 2 and the file's name before any edit (`tests/unit/test_bad_input.py`) |
-| DRC over the whole die | not landed: the deck bar is still judged on sign-off's 45 sampled windows of the full-size die's 224. The flow's KLayout deck run flat on one thread over the whole full-size die went past three hours, and a run over every window in parallel is being written |
+| DRC over the whole die | `scripts/deck_die.py` (`make imgpipe-deck`) runs the flow's KLayout deck on every one of sign-off's 224 windows of the full-size die, 11 minutes a layout with 8 windows side by side, and its 45 windows that sign-off also ran match sign-off's marker for marker; the full-size pass's result has 0 markers without a match at the start over the whole die (run 2026-12-21-deck-whole-die). The deck run flat over the whole die at once had not finished after three hours |
 | reduced block, Vt-only pass judged by sign-off | all four bars pass, -51.7% typical leakage by sign-off (run 2026-12-21-user-guide-trial; the same figure in CI from a fresh clone at commit 6379fcf) |
 | full-size pass judged by sign-off | all four bars pass on the rebuilt start: typical leakage -55.3% by sign-off with 7,145 Vt swaps, 36 buffer removals and 8 downsizes in two routed rounds, wirelength -4.9 um against a noise limit of +6.2 um, the guard held on the largest round (run 2026-12-21-imgpipe-pass-rounds, pass 2, tool at commit 4a4449f). The result fails the start's clocks check by the same port skew, 0.006 ps more |
 | planted faults | 8 live rows caught, 2 marked gone (tests/faults/faults.tsv) |
@@ -169,9 +169,11 @@ Figures name the run that made them; `runs/` holds the records.
 14. On the superseded 890 ps start the tool counted no capacitance miss at TT where sign-off counted
     one (`bus_reset_bus/_3_/Y`, 46.48 fF against 46.08). A plain OpenSTA session on the same files
     reported no miss either, and the cause was not found.
-15. Sign-off's drc check runs the deck on 45 of the full-size die's 224 windows, and the deck bar is
-    judged on those windows only, so a new marker elsewhere would not be seen. The flow's deck run flat
-    on one thread over the whole die had not finished after three hours.
+15. The whole-die deck bar counts every marker, also those of rules that sign-off leaves unjudged
+    because stock blocks break them too, and those between SRAM pins that sign-off drops (1,258 at
+    full size, equal at start and result). Rules that reach further than a window's 0.6 um margin
+    (latch-up, `M8.S.8`, `M9.S.8`, `ACTIVE.AUX.3`) see one window only, as in sign-off
+    (run 2026-12-21-deck-whole-die).
 16. The flow merges the GDS again on every call, with a new date inside, so the start's make target
     copies the GDS only with a changed database.
 17. The noise run's guard counts the loss of every endpoint, whatever its room. On the rebuilt start

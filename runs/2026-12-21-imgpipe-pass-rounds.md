@@ -109,12 +109,13 @@ All four bars pass: typical leakage by sign-off 105,706.2 -> 47,251.6 nW (-55.3%
 anywhere, no new hold, slew or capacitance miss, wirelength -4.9 um against a noise limit of +6.2 um,
 equiv and frozen pass with exactly the 36 removals and 7,153 resized cells of the change list. The deck
 bar was judged on sign-off's 45 sampled windows, by the judge of the working tree that was gaining the
-whole-die options (no deck run was given to it). The whole die was not judged for this pass.
+whole-die options (no deck run was given to it). The whole die was judged afterwards, with 0 result
+markers without a match at the start (run 2026-12-21-deck-whole-die).
 
 The noise run on the pass's 102 rerouted nets (each first route left a marker, each retry was clean)
 measured at most 3.45 ps of loss and wirelength changes of +2.3, +4.6 and +6.2 um.
 
 ## Not run
 
-A pass with `ROUTE=0`, the correlation of the start with sign-off, a replay of the change list, and
-the whole-die deck on the result were not run. None of the steps ran without the swap file.
+A pass with `ROUTE=0`, the correlation of the start with sign-off and a replay of the change list were
+not run. None of the steps ran without the swap file.
