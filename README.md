@@ -138,6 +138,7 @@ Figures name the run that made them; `runs/` holds the records.
    a whole-die deck run beside it: the reduced block's flow took 13.6 minutes with the bench beside it,
    and then the routed rounds' lane, the longest, 9.0 minutes. At commit 3161743 it took 20.3 minutes
    (1,218 s) with whole-die deck runs beside it: the flow 9.0 minutes and the rounds' lane 11.1. At
+   commit 121af29 it took 19.8 minutes (1,188 s): the flow 7.9 minutes and the rounds' lane 11.1. At
    commit f827896, before the rounds' lane, it took 14.2 minutes with nothing beside it. `make -j` is not used: under it the flow's
    own Makefile stops with "No rule to make target 2_1_floorplan.sdc".
 6. The Vt stage can still back out swaps that it cannot charge to a cause. When no swap of a batch lies
