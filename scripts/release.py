@@ -154,14 +154,25 @@ def main() -> int:
         ok = chain.run("clock_shares", [sys.executable, "scripts/clock_shares.py", f"tests/cases/imgpipe/pass/{block}.toml",
                                         "--out", str(build / block / "clock_shares")])
 
-    # start sign-off and then a Vt-only pass for comparison, beside the guard's noise run and the pass
+    # Memory decides the order on a 47 GB machine with no swap: a noise run holds two route checks of
+    # up to 15 GB each, a sign-off run 10 GB, a pass with its workers and one route check 26 GB, and the
+    # whole-die deck 7 GB with every thread. The heavy runs meet only in pairs that stay under 40 GB.
+
+    # start sign-off beside the first check; the noise run on its own
+    if ok:
+        ok = chain.side_by_side(
+            lambda: chain.make("signoff_start", "signoff-start", "RECORD=1",
+                               report=build / "signoff" / f"{block}-start" / "report.json")
+            and chain.make("correlate", "correlate"),
+            lambda: chain.make("check", "check"))
+    if ok:
+        ok = chain.make("noise", "noise")
+
+    # the pass with the guard's check on its largest round (one rerun at most), beside a Vt-only pass
+    # on the same start for comparison
     def guard_and_pass() -> bool:
-        if not (chain.make("check", "check") and chain.make("noise", "noise")):
-            return False
         if not chain.make("recover", "recover"):
             return False
-
-        # check the guard on the largest round; one rerun at most
         if not chain.make("noise_round", "noise-round"):
             return False
         guard_report = build / block / "noise" / "noise.txt"
@@ -183,22 +194,19 @@ def main() -> int:
 
     if ok:
         ok = chain.side_by_side(
-            lambda: chain.make("signoff_start", "signoff-start", "RECORD=1",
-                       report=build / "signoff" / f"{block}-start" / "report.json")
-            and chain.make("correlate", "correlate")
-            and chain.make("vt_only", "recover", "ROUTE=0", "RESULT=result-vt")
+            lambda: chain.make("vt_only", "recover", "ROUTE=0", "RESULT=result-vt")
             and chain.make("signoff_vt", "signoff-result", "RESULT=result-vt", "SIGNOFF_ONLY=power",
-                         report=build / "signoff" / f"{block}-result-vt" / "report.json"),
+                           report=build / "signoff" / f"{block}-result-vt" / "report.json"),
             guard_and_pass)
 
-    # the wirelength limit beside the result's sign-off and the deck over the whole die, which follow
-    # each other so that the three heavy runs never meet
+    # the wirelength limit beside the whole-die deck, then the result's sign-off
     if ok:
         ok = chain.side_by_side(
             lambda: chain.make("noise_pass", "noise-pass"),
-            lambda: chain.make("signoff_result", "signoff-result",
-                       report=build / "signoff" / f"{block}-result" / "report.json")
-            and chain.make("deck", "deck"))
+            lambda: chain.make("result_gds", "result-gds") and chain.make("deck", "deck"))
+    if ok:
+        ok = chain.make("signoff_result", "signoff-result",
+                        report=build / "signoff" / f"{block}-result" / "report.json")
     if ok:
         noise_pass = (build / block / "noise-pass" / "noise.txt").resolve()
         ok = chain.make("judge", "judge", "DECK=1", f"NOISE_REPORT={noise_pass}")
