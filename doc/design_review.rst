@@ -228,7 +228,9 @@ specification and the record of the full-size pass, and worked cases through the
        pass on the rebuilt start: two verified rounds of 22 moves each, ended on the tool-time budget
        with 7,065 candidates ``not_reached``. Release run: rounds, route time per round, tool time by
        step.
-     - tests pass; release run to be made
+     - tests pass; release run 2026-12-22-imgpipe-release: two verified rounds of 22 moves, routed in
+       331 s and 246 s, ended on the tool-time budget with 7,065 candidates ``not_reached``, 22.8 min of
+       the tool's own time against 30
    * - R20
      - The guard is measured on one round's worth of nets (6.950 ps on 50) but was to be checked by
        rerouting the union of all rounds from the start (150 nets for three rounds). The loss grows with
@@ -238,7 +240,9 @@ specification and the record of the full-size pass, and worked cases through the
        The noise run on the union sets the wirelength limit only.
      - Full-size release run: the guard, its check on the largest round and the wirelength limit from
        the union.
-     - release run to be made
+     - release run 2026-12-22-imgpipe-release: the largest round's 51 nets lost at most 3.02 ps of hold
+       at SS against a guard of 3.69 ps and 0.80 ps of setup, so no rerun; the union of 102 nets set
+       the wirelength limit
    * - R21
      - Round 3 removes two buffers, writes its database and fails after its back-out. Only the workers
        return to round 2, so round 4 routes from a DEF without those buffers. ``result.v`` then holds

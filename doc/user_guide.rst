@@ -220,31 +220,32 @@ Running a block
 ---------------
 
 Run each step in a fresh process, in this order. Steps 3, 5 and 6 reroute nets and are the long ones.
-The times below are from the full-size image pipeline's pass in routed rounds (run
-2026-12-21-imgpipe-pass-rounds, pass 2), its start (run 2026-12-21-imgpipe-start-rebuilt) and its deck
-runs (run 2026-12-21-deck-whole-die), on a 15-core machine shared with other work.
+The times below are from the full-size image pipeline's release run (run 2026-12-22-imgpipe-release),
+on a 15-core machine with 47 GB of memory and no swap.
 
 ====  ===============================================  ==================  =======
 step  command                                          time at full size   memory
 ====  ===============================================  ==================  =======
-1     ``signoff run`` on the start                     7.6 min             10.1 GB
+1     ``signoff run`` on the start                     8.1 min             10.1 GB
 2     ``legrandite check``                             2.4 min             8 GB
-3     ``legrandite noise`` on 50 nets, 2 at a time     41 min              14.9 GB
-4     ``legrandite recover``, two rounds               29.1 min            14.9 GB
-5     ``legrandite noise`` on the largest round        25.2 min            14.9 GB
-6     ``legrandite noise`` on the 102 rerouted nets    25.3 min            14.9 GB
-7     the result's GDS and ``signoff run``             8.8 min             10.1 GB
-8     the deck over the whole die, 8 windows at once   11 min each         3.4 GB
-9     ``python3 -m legrandite.judge``                  0.5 min
+3     ``legrandite noise`` on 50 nets, 2 at a time     25.9 min            14.9 GB
+4     ``legrandite recover``, two rounds               32.5 min            14.9 GB
+5     ``legrandite noise`` on the largest round        23.5 min            14.9 GB
+6     ``legrandite noise`` on the 102 rerouted nets    38.1 min            14.9 GB
+7     the result's GDS and ``signoff run``             13.2 min            10.1 GB
+8     the deck over the whole die, 15 windows at once  7.3 to 7.7 min      6.4 GB
+9     ``python3 -m legrandite.judge``                  0.3 min
 ====  ===============================================  ==================  =======
 
 Memory is that of the largest process, the six workers together in step 2, a route check in steps 3
-to 6 and all windows together in step 8. Of the 29.1 minutes of step 4, 20.5 were the tool's own time
-and 8.5 the ECO routes of its two rounds. On the
+to 6 and all windows together in step 8. Of the 32.5 minutes of step 4, 22.8 were the tool's own time
+and 9.6 the ECO routes of its two rounds with their checks. Step 6 ran beside step 8, and step 7 beside
+other work, which made both slower. On the
 reduced block (about 3,700 cells) every step takes minutes: check 19 s, a routed pass of 25 rounds of 10
 nets 14.5 minutes, a noise run on 11 nets 2.5 minutes and a sign-off run about 2 minutes (run
-2026-12-21-user-guide-trial). Steps 1 and 3 can run side by side, and so can step 7 and steps 5 and 6,
-as long as memory allows.
+2026-12-21-user-guide-trial). Steps 1 and 2 can run side by side, and so can step 8 and step 6. Two
+runs that each hold route checks, such as a noise run and a routed pass, need over 50 GB together and
+should not meet on a 48 GB machine.
 
 In the examples ``$LEGRANDITE`` is the tool's checkout and ``$WORK`` your working folder. The commands
 can be run from any folder once ``$LEGRANDITE/bin`` is on your ``PATH``. The modules run with

@@ -73,21 +73,25 @@ file and removes the flow's results from the first stage that a changed file fee
 
 ## Release 1.0
 
-The package says 1.0. `make imgpipe-release` is the release chain, and it has not yet been run from a
-clean checkout, so release 1.0 is not made. Every figure below comes from the runs named with it, made
-step by step on this machine (with a swap file of 16 GB added by hand, which the release run must do
-without).
+The package says 1.0. The release chain, `make imgpipe-release`, ran from a fresh clone of commit
+dbcea0d with an empty build tree, on a 15-core machine with 47.2 GB of memory and no swap, in 3.44 hours
+(run 2026-12-22-imgpipe-release). It rebuilt the start from RTL, and the result meets all four bars. The
+start fails one sign-off check, clocks, on port skew, so release 1.0 does not meet every requirement.
+Every figure below comes from that run unless another run is named.
 
 | requirement | state |
 |---|---|
-| start with clocks near their limit | met: each clock's worst slow-corner setup slack is 5% to 10% of its period in the mode in which it clocks the most logic (run 2026-12-21-imgpipe-start-rebuilt) |
-| every sign-off check of the start passes | not met: clocks fails on port skew (known issues) |
-| leakage at least 15% lower, by sign-off | met: 105,706.2 -> 47,251.6 nW at TT, -55.3% (run 2026-12-21-imgpipe-pass-rounds, pass 2, tool at commit 4a4449f) |
-| setup, hold, slew and capacitance no worse | met: WNS and TNS no worse in any scenario, no new hold, slew or capacitance miss (same run) |
-| placement legal, no new DRC marker, wirelength within noise | met: placement and routing pass, no deck marker without a match at the start over the whole die (run 2026-12-21-deck-whole-die), wirelength -4.9 um against a noise limit of +6.2 um (same run) |
-| logic proved equal | met: equiv and frozen pass, with exactly the change list's 36 removals and 7,153 resized cells (same run) |
-| tool time under 30 minutes a pass, reroutes aside | met: 20.5 minutes, with 8.5 minutes of ECO routes beside it (run 2026-12-21-imgpipe-pass-rounds, pass 2, tool at commit 4a4449f) |
-| release chain from a clean checkout | not run |
+| start with clocks near their limit | met: worst slow-corner setup slack 7.21% of the period for `core_clk` in func, 8.62% for the core on `pixel_clk` in pixel, 9.22% for `bus_clk` |
+| every sign-off check of the start passes | not met: 25 pass, clocks fails on port skew, 58.8 ps against 48.75 ps (known issue 2) |
+| leakage at least 15% lower, by sign-off | met: 105,706.2 -> 47,251.6 nW at TT, -55.3% |
+| setup, hold, slew and capacitance no worse | met: WNS and TNS no worse in any of the six scenarios, no hold, slew or capacitance miss before or after |
+| placement legal, no new DRC marker, wirelength within noise | met: placement and routing pass, 0 of 59,816 deck markers over the whole die without a match at the start, wirelength -4.9 um against a noise limit of +6.2 um |
+| logic proved equal | met: equiv and frozen pass, with exactly the change list's 36 removals and 7,153 resized cells |
+| physical stage in routed rounds | made: two rounds of 22 moves, routed in 331 s and 246 s, no back-out after extraction, the guard held on the largest round (no rerun); 7,065 physical candidates `not_reached` when the tool-time budget ended the stage |
+| tool time under 30 minutes a pass, reroutes aside | met: 22.8 minutes, with 9.6 minutes of ECO routes and their checks |
+| the physical stage against a Vt-only pass | the physical stage adds 241.4 nW at TT by sign-off (47,251.6 against 47,010.2 nW for `ROUTE=0` on the same start, known issue 4) |
+| memory | machine peak 33.4 GB with no swap |
+| `make test` from a fresh clone near 20 minutes | 19.8 minutes at commit 121af29 (known issue 5) |
 
 ## Status
 
@@ -98,14 +102,14 @@ Figures name the run that made them; `runs/` holds the records.
 | specification, user guide, review table | written; the guide was tried on the reduced block from a fresh folder (run 2026-12-21-user-guide-trial) |
 | image pipeline RTL and bench | written; every bench run passes on both sizes |
 | reduced image pipeline start | routed and judged: all 26 sign-off checks that apply pass (`signoff run signoff/imgpipe_mini.toml --record` of 2026-12-21, figures in `runs/signoff.csv`) |
-| full-size image pipeline start | rebuilt at core 975, pixel 990 and bus 725 ps and frozen: core 7.2%, core on `pixel_clk` 8.6% and bus 9.2% of their periods, 25 sign-off checks pass and clocks fails on port skew, 58.8 ps against 48.75 (run 2026-12-21-imgpipe-start-rebuilt). The 975 ps start of run 2026-12-21-imgpipe-start-975 is superseded |
+| full-size image pipeline start | rebuilt at core 975, pixel 990 and bus 725 ps and frozen: core 7.2%, core on `pixel_clk` 8.6% and bus 9.2% of their periods, 25 sign-off checks pass and clocks fails on port skew, 58.8 ps against 48.75 (run 2026-12-21-imgpipe-start-rebuilt). Rebuilt again from RTL by the release chain with the same netlist and figures (run 2026-12-22-imgpipe-release). The 975 ps start of run 2026-12-21-imgpipe-start-975 is superseded |
 | tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0005 ps on the 975 ps start (run 2026-12-21-imgpipe-pass-975) |
-| tool: physical stage in routed rounds | full size: two rounds of 22 moves each from two strips, each routed in 222 to 290 s and verified after extraction, then the tool-time budget ended the stage (run 2026-12-21-imgpipe-pass-rounds); reduced block: 25 rounds, and a dropped round and a replay round by round in `make test-rounds` |
+| tool: physical stage in routed rounds | full size: two rounds of 22 moves each from two strips, each routed in 246 to 331 s and verified after extraction, then the tool-time budget ended the stage (run 2026-12-22-imgpipe-release); reduced block: 25 rounds, and a dropped round and a replay round by round in `make test-rounds` |
 | tool: guards by scenario and check | the noise run on the first round's 50 nets measured 14.5 ps of setup loss at TT but 2.8 ps of hold loss at FF; one guard for all refused all 7,973 physical candidates (run 2026-12-21-imgpipe-pass-rounds) |
 | tool: bad input | a database that OpenROAD cannot load stops every command with status 2 and the file's name before any edit (`tests/unit/test_bad_input.py`) |
-| DRC over the whole die | `scripts/deck_die.py` (`make imgpipe-deck`) runs the flow's KLayout deck on every one of sign-off's 224 windows of the full-size die, 11 minutes a layout with 8 windows side by side, and its 45 windows that sign-off also ran match sign-off's marker for marker; the full-size pass's result has 0 markers without a match at the start over the whole die (run 2026-12-21-deck-whole-die). The deck run flat over the whole die at once had not finished after three hours |
+| DRC over the whole die | `scripts/deck_die.py` (`make imgpipe-deck`) runs the flow's KLayout deck on every one of sign-off's 224 windows of the full-size die, 11 minutes a layout with 8 windows side by side and 7.3 to 7.7 with 15 (run 2026-12-22-imgpipe-release), and its 45 windows that sign-off also ran match sign-off's marker for marker; the full-size pass's result has 0 markers without a match at the start over the whole die (run 2026-12-21-deck-whole-die). The deck run flat over the whole die at once had not finished after three hours |
 | reduced block, Vt-only pass judged by sign-off | all four bars pass, -51.7% typical leakage by sign-off (run 2026-12-21-user-guide-trial; the same figure in CI from a fresh clone at commit 6379fcf) |
-| full-size pass judged by sign-off | all four bars pass on the rebuilt start: typical leakage -55.3% by sign-off with 7,145 Vt swaps, 36 buffer removals and 8 downsizes in two routed rounds, wirelength -4.9 um against a noise limit of +6.2 um, the guard held on the largest round (run 2026-12-21-imgpipe-pass-rounds, pass 2, tool at commit 4a4449f). The result fails the start's clocks check by the same port skew, 0.006 ps more |
+| full-size pass judged by sign-off | all four bars pass on the rebuilt start in the release chain: typical leakage -55.3% by sign-off with 7,145 Vt swaps, 36 buffer removals and 8 downsizes in two routed rounds, wirelength -4.9 um against a noise limit of +6.2 um, no deck marker without a match over the whole die, the guard held on the largest round (run 2026-12-22-imgpipe-release, commit dbcea0d). The result fails the start's clocks check by the same port skew, 0.006 ps more. The step-by-step runs of run 2026-12-21-imgpipe-pass-rounds gave the same figures |
 | planted faults | 8 live rows caught, 2 marked gone (tests/faults/faults.tsv) |
 
 ## Known issues
@@ -123,14 +127,14 @@ Figures name the run that made them; `runs/` holds the records.
    buffers, leaving out the macros' insertion delay, and balancing levels), and none closed the gap
    (run 2026-12-21-imgpipe-clock-leaf). The clock slew misses of the 975 ps start are closed.
 3. The physical stage's selection is slow at full size. Each round's greedy selection re-times every
-   scenario after every batch, and it took 249 s and 436 s of the first two rounds, so the 12-minute
-   tool-time budget admitted two rounds, 44 moves in all, and left 7,065 of 7,973 physical candidates
-   `not_reached` (run 2026-12-21-imgpipe-pass-rounds). The ECO routes themselves took 222 to 290 s a
-   round, a fifth of their budget.
+   scenario after every batch, and it took 295 s and 395 s of the two rounds of the release run, so the
+   12-minute tool-time budget admitted two rounds, 44 moves in all, and left 7,065 of 7,973 physical
+   candidates `not_reached`, holding 16,258.0 nW at TT (run 2026-12-22-imgpipe-release). The ECO routes
+   with their checks took 246 and 331 s, 9.6 minutes of the hour that reroutes may take.
 4. The physical stage has not paid for itself. On the rebuilt start its 44 moves saved 133 nW of
-   Liberty leakage at TT, and the slack that they took cost 21 Vt swaps, so the pass saved 57.11%
-   against 57.34% for the same pass with no physical move (tool's figures, run
-   2026-12-21-imgpipe-pass-rounds). On the reduced block, routed passes saved 51.2% and 50.7% against
+   Liberty leakage at TT, and the slack that they took cost 21 Vt swaps. By sign-off the routed pass
+   ends at 47,251.6 nW and a Vt-only pass (`ROUTE=0`) on the same start at 47,010.2 nW, so the
+   physical stage adds 241.4 nW (run 2026-12-22-imgpipe-release). On the reduced block, routed passes saved 51.2% and 50.7% against
    51.7% for the Vt-only pass, by sign-off (run 2026-12-21-user-guide-trial). CI's own pass therefore
    runs the Vt stage alone.
 5. CI's time depends on what else the machine runs. A fresh clone's `.ci/run` with an empty HOME at
@@ -197,8 +201,9 @@ Figures name the run that made them; `runs/` holds the records.
     figures from fresh workers on `result.odb` and notes the largest difference, but its guards during
     the stages use the start's choice.
 21. A route check takes up to 15 GB at full size, and two noise reroutes run side by side
-    (`noise_parallel = 2`). A swap file of 16 GB was added by hand on this machine during development,
-    and none of the runs named here was checked for running without it.
+    (`noise_parallel = 2`). The release chain ran with no swap and peaked at 33.4 GB of the machine's
+    47.2 GB (run 2026-12-22-imgpipe-release), because `scripts/release.py` lets the heavy steps meet only
+    in pairs. The runs of 2026-12-21 had a 16 GB swap file, added by hand and since removed.
 22. A downsized cell beside a new `ECOFILL_` filler can add markers of rules that the kit's own cells
     break everywhere (`M1.S.2`, `V1.S.4`). Sign-off does not judge those rules, but the whole-die deck
     bar counts every marker, and a routed pass on the reduced block failed it on three such markers
@@ -207,5 +212,3 @@ Figures name the run that made them; `runs/` holds the records.
     route check twice, and the wirelength bar then cannot be judged. This happened on the union of 217
     nets of a routed pass on the reduced block, on a corner-spacing marker between two of the rerouted
     nets (run 2026-12-21-user-guide-trial).
-24. Release 1.0 has not been run from a clean checkout (`make imgpipe-release`), so no figure here comes
-    from a release run.
