@@ -105,7 +105,8 @@ Work that later changes the architecture is reviewed in the same way.
        run. The variant's flow runs beside the first, and the entropy coder's chain in a session of
        its own. The critical paths are about 4 and 5 hours.
      - Release runs, with the time of each stage.
-     - not yet run
+     - release 1 run in 3.44 hours with the start's sign-off beside the tool's check (run
+       2026-12-22-imgpipe-release); release 2 not run
    * - R9
      - A back-out moved a load from a removed buffer's input net back to its output net, so the swap
        line recorded against the input net no longer replayed on its own start.
@@ -120,9 +121,9 @@ Work that later changes the architecture is reviewed in the same way.
      - Workers stay up and re-read the SPEF, and only one set is alive at a time. The budget holds two
        verify rounds and the Vt stage.
      - Image pipeline pass, with the time of each step and the peak memory.
-     - recorded on both sizes; full size: 13.5 to 15.7 min of the tool's own time against 30, 3.3 GB
-       for the tool and 8.0 GB for six workers, 14.9 GB for a route check (run
-       2026-12-21-imgpipe-pass-975)
+     - recorded on both sizes; full size in rounds: 22.8 min of the tool's own time against 30, 3.4 GB
+       for the tool and 8.0 GB for six workers, a machine peak of 33.4 GB with no swap (run
+       2026-12-22-imgpipe-release)
    * - R11
      - The result had no GDS, and sign-off's drc and lvs could not pass.
      - moderate
@@ -138,8 +139,8 @@ Work that later changes the architecture is reviewed in the same way.
        buffers before macro pins go only with hold room at every corner. The report gives the
        leakage saved by each kind of move.
      - Image pipeline pass: the leakage saved by each kind of move.
-     - recorded on both sizes; full size: Vt swaps 84,307.6 nW, buffer removals 326.8 nW, downsizes
-       none (run 2026-12-21-imgpipe-pass-975)
+     - recorded on both sizes; full size: Vt swaps 83,432.3 nW, 8 downsizes 99.1 nW, 36 buffer
+       removals (12 of them hold buffers) 33.8 nW (run 2026-12-22-imgpipe-release)
    * - R13
      - At 65% the platform's 10 um halo around 12 SRAMs takes 21,100 um2, more than the whole core,
        and the CI block's 40 um core is shorter than one SRAM.
