@@ -119,13 +119,17 @@ Figures name the run that made them; `runs/` holds the records.
    kit's QN-only flip-flops, and 4,538 cells are hold buffers, 4,179 of them from the tree stage's
    repair on estimated wires.
 2. The start fails sign-off's clocks check on port skew: `out_sof` and `out_valid` reach their clock
-   58.8 ps after the mean of the core clock's 34 port registers at SS, against 48.75 ps. They sit on
-   the tree of ungated registers, which the tree builder delays with eight chained buffers to meet the
-   insertion delay that it reckons for the macro tree, while the 32 `out_data` registers sit behind a
-   clock gate in that tree (424.7 against 357.8 ps already at the tree stage). Three settings of the
-   tree builder were tried on the start's placement after the slew was closed (a derate of those
-   buffers, leaving out the macros' insertion delay, and balancing levels), and none closed the gap
-   (run 2026-12-21-imgpipe-clock-leaf). The clock slew misses of the 975 ps start are closed.
+   58.8 ps after the mean arrival over every register of the core clock at SS, against 48.75 ps (5% of
+   the period). They sit on the tree of ungated registers, which the tree builder delays with eight
+   chained buffers to meet the insertion delay that it reckons for the SRAMs' macro tree. Three
+   settings of the tree builder were tried on the start's placement after the slew was closed (a
+   derate of those buffers, leaving out the macros' insertion delay, and balancing levels), and none
+   closed it (run 2026-12-21-imgpipe-clock-leaf). A fourth fix, a buffer on the `out_data` registers'
+   clock leaves, was routed at full size and left the skew at 58.4 ps, because those registers already
+   sat near the mean, and the routed trial also ended with a 1.2 ps hold miss at FF on an untouched
+   path (run 2026-12-22-imgpipe-port-skew-probe). Taking the SRAMs off the macro tree and hanging them
+   on the register tree by timing brought `out_sof` to 15.9 ps from the mean at the tree stage, against
+   35.1 ps for the start, but was not routed. The clock slew misses of the 975 ps start are closed.
 3. The physical stage's selection is slow at full size. Each round's greedy selection re-times every
    scenario after every batch, and it took 295 s and 395 s of the two rounds of the release run, so the
    12-minute tool-time budget admitted two rounds, 44 moves in all, and left 7,065 of 7,973 physical
@@ -212,3 +216,8 @@ Figures name the run that made them; `runs/` holds the records.
     route check twice, and the wirelength bar then cannot be judged. This happened on the union of 217
     nets of a routed pass on the reduced block, on a corner-spacing marker between two of the rerouted
     nets (run 2026-12-21-user-guide-trial).
+24. The start's fast-corner hold WNS is 0.5 ps, although the flow repairs hold with a 10 ps margin on
+    estimated wires. A rebuild of the start that changed only four clock buffers ended with one hold
+    miss of 1.2 ps at FF on a path that the change does not touch (run
+    2026-12-22-imgpipe-port-skew-probe), so any rebuild of the start can fail sign-off's slack check by
+    routing alone.

@@ -82,3 +82,9 @@ the chosen setting, and the port skew miss stays open with its figure of 58.8 ps
 The experiments above time estimated wires at one corner. Whether a clock gate in front of `out_sof`
 and `out_valid` would put them on the gated tree beside `out_data` was not tried, because it changes
 the block's RTL.
+
+## Correction
+
+Sign-off's port skew compares each port register with the mean arrival over every register of the
+clock, not over the 34 port registers (run 2026-12-22-imgpipe-port-skew-probe). `out_sof` is late
+against that mean, and `out_data` lies near it.
