@@ -91,7 +91,7 @@ Every figure below comes from that run unless another run is named.
 | tool time under 30 minutes a pass, reroutes aside | met: 22.8 minutes, with 9.6 minutes of ECO routes and their checks |
 | the physical stage against a Vt-only pass | the physical stage adds 241.4 nW at TT by sign-off (47,251.6 against 47,010.2 nW for `ROUTE=0` on the same start, known issue 4) |
 | memory | machine peak 33.4 GB with no swap |
-| `make test` from a fresh clone near 20 minutes | 19.8 minutes at commit 121af29 (known issue 5) |
+| `make test` from a fresh clone near 20 minutes | 19.8 minutes at commit 121af29 with nothing heavy beside it, 22.2 minutes at commit 82379af beside a full-size route (known issue 5) |
 
 ## Status
 
@@ -147,7 +147,8 @@ Figures name the run that made them; `runs/` holds the records.
    and then the routed rounds' lane, the longest, 9.0 minutes. At commit 3161743 it took 20.3 minutes
    (1,218 s) with whole-die deck runs beside it: the flow 9.0 minutes and the rounds' lane 11.1. At
    commit 121af29 it took 19.8 minutes (1,188 s): the flow 7.9 minutes and the rounds' lane 11.1. At
-   commit f827896, before the rounds' lane, it took 14.2 minutes with nothing beside it. `make -j` is not used: under it the flow's
+   commit 82379af it took 22.2 minutes (1,331 s) with a full-size detailed route and a sign-off run
+   beside it. At commit f827896, before the rounds' lane, it took 14.2 minutes with nothing beside it. `make -j` is not used: under it the flow's
    own Makefile stops with "No rule to make target 2_1_floorplan.sdc".
 6. The Vt stage can still back out swaps that it cannot charge to a cause. When no swap of a batch lies
    on a failing endpoint's path, on its launch or capture clock path, on a net of a cell of it or on
