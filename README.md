@@ -103,7 +103,7 @@ Figures name the run that made them; `runs/` holds the records.
 | image pipeline RTL and bench | written; every bench run passes on both sizes |
 | reduced image pipeline start | routed and judged: all 26 sign-off checks that apply pass (`signoff run signoff/imgpipe_mini.toml --record` of 2026-12-21, figures in `runs/signoff.csv`) |
 | full-size image pipeline start | rebuilt at core 975, pixel 990 and bus 725 ps and frozen: core 7.2%, core on `pixel_clk` 8.6% and bus 9.2% of their periods, 25 sign-off checks pass and clocks fails on port skew, 58.8 ps against 48.75 (run 2026-12-21-imgpipe-start-rebuilt). Rebuilt again from RTL by the release chain with the same netlist and figures (run 2026-12-22-imgpipe-release). The 975 ps start of run 2026-12-21-imgpipe-start-975 is superseded |
-| tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0005 ps on the 975 ps start (run 2026-12-21-imgpipe-pass-975) |
+| tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0009 ps on the rebuilt start, every endpoint of every scenario compared (run 2026-12-22-imgpipe-release) |
 | tool: physical stage in routed rounds | full size: two rounds of 22 moves each from two strips, each routed in 246 to 331 s and verified after extraction, then the tool-time budget ended the stage (run 2026-12-22-imgpipe-release); reduced block: 25 rounds, and a dropped round and a replay round by round in `make test-rounds` |
 | tool: guards by scenario and check | the noise run on the first round's 50 nets measured 14.5 ps of setup loss at TT but 2.8 ps of hold loss at FF; one guard for all refused all 7,973 physical candidates (run 2026-12-21-imgpipe-pass-rounds) |
 | tool: bad input | a database that OpenROAD cannot load stops every command with status 2 and the file's name before any edit (`tests/unit/test_bad_input.py`) |

@@ -29,7 +29,7 @@ of the noise run, and its detailed route beside the result's sign-off.
 
 The rebuilt start equals the frozen one. Its netlist is identical, and the tool's check, the noise run
 and the pass gave the same figures, bit for bit, as the step-by-step runs of 2026-12-21. The tool's start
-figures equal sign-off's within 0.0005 ps in every scenario (`correlate: PASS, 0 differences over 1 ps`).
+figures equal sign-off's within 0.0009 ps at every endpoint of every scenario (`correlate: PASS, 0 differences over 1 ps`).
 
 ## The start
 
