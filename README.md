@@ -129,7 +129,10 @@ Figures name the run that made them; `runs/` holds the records.
    sat near the mean, and the routed trial also ended with a 1.2 ps hold miss at FF on an untouched
    path (run 2026-12-22-imgpipe-port-skew-probe). Taking the SRAMs off the macro tree and hanging them
    on the register tree by timing brought `out_sof` to 15.9 ps from the mean at the tree stage, against
-   35.1 ps for the start, but was not routed. The clock slew misses of the 975 ps start are closed.
+   35.1 ps for the start, but was not routed. A fifth fix, the last of the eight delay buffers taken
+   out in `POST_CTS_TCL`, was routed and passed sign-off's parasitics, slack and clocks checks, with a
+   port skew of 28.7 ps (same run). That start is not frozen, its other checks were not run, and the
+   release has not been run on it. The clock slew misses of the 975 ps start are closed.
 3. The physical stage's selection is slow at full size. Each round's greedy selection re-times every
    scenario after every batch, and it took 295 s and 395 s of the two rounds of the release run, so the
    12-minute tool-time budget admitted two rounds, 44 moves in all, and left 7,065 of 7,973 physical

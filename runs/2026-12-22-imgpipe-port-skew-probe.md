@@ -101,3 +101,37 @@ hold WNS of 0.5 ps, so a reroute of the same netlist can end below zero there.
 ## Not run
 
 Mode `pixel`'s port skew was not estimated at the tree stage. Fix B was not routed.
+
+## Fifth fix: one delay buffer fewer on the ungated register tree
+
+At the tree stage, `remove_buffers delaybuf_49_core_clk` ahead of repair (in `POST_CTS_TCL`) took the
+last of the eight chained delay buffers off the ungated register tree. With estimated wires at SS,
+`out_sof` then lay 4.6 ps from the mean of every register (505.8 against 501.2 ps), against 35.1 ps
+for the start, and the block's worst setup and hold slack stayed 38.7 and 16.5 ps. The start was then
+routed with it in a fresh scratch tree (`make imgpipe-start`, flow sources of commit 82379af with the
+hook added), and sign-off ran its parasitics, slack and clocks checks on it:
+
+```
+PASS  parasitics   3 of 3 items passed, 90 s
+PASS  slack        48 of 48 items passed, 90 s
+PASS  clocks       22 of 22 items passed, 263 s
+port_skew/func/SS/core_clk 0.028687 ns (at most 0.04875), out_sof$_DFF_PN0_/CLK at 0.4477, mean 0.419; 0 of 34 port registers over
+port_skew/pixel/SS/core_gclk 0.028688 ns (at most 0.0495), out_sof$_DFF_PN0_/CLK at 0.8747, mean 0.846; 0 of 34 port registers over
+setup/func/SS 0.066721 ns (at least 0), bus_we to registers/_1147_/ENA
+hold/func/FF 0.000788 ns (at least 0), gen_edge.edges/window/row_q[188]$_DFFE_PP_/QN to ...
+```
+
+The port skew falls from 58.8 to 28.7 ps, inside the limit in both modes. The fast-corner hold WNS
+is 0.8 ps. The other checks of sign-off were not run on this start, it is not frozen, and the tool has
+not run on it. The hook that was used:
+
+```
+set chain_end delaybuf_49_core_clk
+if {[get_cells -quiet $chain_end] eq ""} {
+  error "port_skew: no $chain_end in the tree"
+}
+remove_buffers $chain_end
+source [file join [file dirname [info script]] post_cts.tcl]
+```
+
+It names a buffer that the tree builder made, so it holds only for this placement and these settings.
