@@ -225,10 +225,18 @@ Ports
      - out
      - 16
      - ``bus_clk``
-     - read data
+     - read data, valid while ``bus_rvalid`` is 1
 
-Every output is driven by a flip-flop. There is no back-pressure on the output: a word leaves the
-core a fixed number of core cycles after it is read from the FIFO, and the receiver must take it.
+Every output is driven by a flip-flop. A word or an access may be withdrawn, or its data changed, in
+any cycle in which it is not taken. ``out_sof`` and ``out_data`` carry meaning only while ``out_valid``
+is 1.
+
+The core reads one word from the FIFO in every core cycle. So ``pix_ready`` stays 1 under a word in
+every ``pixel_clk`` cycle in mode ``pixel``, and in mode ``func`` while ``core_clk`` is faster than
+``pixel_clk``.
+
+There is no back-pressure on the output: a word leaves the core a fixed number of core cycles after it
+is read from the FIFO, and the receiver must take it.
 The number depends on which stages are present and not bypassed. Each adds its own latency, and the
 output register adds one cycle.
 
@@ -250,7 +258,10 @@ output register adds one cycle.
 
 Counted from the cycle in which a word sits in the FIFO's output register, it reaches ``out_valid``
 44 core cycles later in the full-size block with no stage bypassed, and 9 cycles later in the reduced
-block.
+block. A word taken at a ``pixel_clk`` edge, with no earlier word waiting, sits in the FIFO's output
+register after the fourth core clock edge that follows. In mode ``func`` this can be the fifth, where
+the first edge comes too soon to catch the pointer. In mode ``pixel``, ``out_valid`` therefore rises on
+the 48th edge after the edge that takes the word (the 13th in the reduced block).
 
 Registers
 ---------
@@ -311,13 +322,21 @@ Unused bits read 0 and ignore writes. Reserved addresses read 0.
      - 
      - write only: hands every register above to the core
 
+Outside a reset and an APPLY, ``bus_ready`` is 1, so an access is taken in its first cycle.
+
 The core works from its own copy of the settings. Writing ``APPLY`` copies the registers into a held
 set and starts a four-phase request and acknowledge handshake into the core clock domain, which loads
 the held set into the core at once. ``STATUS`` reads 1 until the handshake has returned to idle. While
 it is 1, ``bus_ready`` stays low for every access, so a read of ``STATUS`` is only taken once it has
 returned to 0, and you see the handshake as ``bus_ready`` held low. ``bus_ready`` can stay low for one
-cycle more than ``STATUS``. Change settings only between frames, once the last output word of the
-previous frame has left, because a change applies to the words in flight. This holds for the bypass
+cycle more than ``STATUS``. An APPLY holds ``bus_ready`` low for at most six ``bus_clk`` cycles plus six
+core clock cycles, because each of the handshake's four steps takes at most three cycles of the clock
+that receives it. The held set changes only with an APPLY, and an APPLY is only taken while the
+handshake is idle, so the held set never changes while the core can capture it.
+
+Change settings only between frames, once the last output word of the previous frame has left,
+because a change applies to the words in flight. An APPLY that changes no value may be written at any
+time, also inside a frame, and leaves the stream undisturbed. The rule holds for the bypass
 bits too: a bypassed stage keeps its state, and the next frame after a change must begin with
 ``pix_sof``. ``LINE_LEN`` must be at least 1, and the output is undefined for 0. A bypass bit of a
 stage that the parameters leave out has no effect, and the registers of such a stage can still be
@@ -342,8 +361,9 @@ Clocks and modes
      - ``pixel_clk``
      - ``pixel_clk``, ``bus_clk``
 
-``clk_sel`` is static. It may change only while all three resets are asserted. The FIFO crossing
-keeps its synchronisers in mode ``pixel`` too, where both sides run on the same clock.
+In mode ``pixel``, ``core_clk`` is not used and may be stopped. ``clk_sel`` is static. It may change
+only while all three resets are asserted. The FIFO crossing keeps its synchronisers in mode ``pixel``
+too, where both sides run on the same clock.
 
 Crossings
 ~~~~~~~~~
@@ -371,18 +391,39 @@ Crossings
      - two-stage synchroniser
    * - held settings
      - core
-     - held data, qualified by the synchronised request
-   * - each raw reset
-     - its own domain, and the FIFO's other side
-     - reset synchroniser, asserted at once and released on the local clock
+     - held data, qualified by the synchronised request, and changed only while the handshake is idle
+   * - ``core_rst_n``
+     - core
+     - reset synchroniser, asserted at once and released on the core clock
+   * - ``pixel_rst_n``, ``core_rst_n``
+     - the FIFO's write side
+     - synchroniser, asserted and released on ``pixel_clk``
+   * - ``bus_rst_n``
+     - bus
+     - synchroniser, asserted and released on ``bus_clk``
+   * - both of ``pixel_rst_n`` and ``core_rst_n``
+     - both sides of the FIFO
+     - reset synchroniser on each side, asserted at once and released on the local clock
+   * - both of ``bus_rst_n`` and ``core_rst_n``
+     - both sides of the handshake, and the core's settings
+     - reset synchroniser on each side, asserted at once and released on the local clock
 
 Resets
 ------
 
-Each reset input is asserted asynchronously and released through a two-stage reset synchroniser on
-its own clock. No port accepts a transfer while the logic behind it is in reset: ``pix_ready`` is 0
-while the FIFO's write side is in reset, ``bus_ready`` is 0 while the bus domain is, and ``out_valid``
-is 0 while the core is.
+Each reset input is asserted asynchronously, and a pulse of any width acts in full. A reset asserted
+again during its release starts the release over. The core's reset acts at once and is released
+through a two-stage reset synchroniser on the core clock. The pixel and bus resets act on their
+domains at clock edges, through a synchroniser that asserts and releases on the local clock, because
+the FIFO and the APPLY handshake run on through them and must see no register change between edges.
+The FIFO and the handshake are reset only while both domains that share them are in reset, so a reset
+of one domain never leaves one side of them out of step with the other. No port accepts a transfer
+while the logic behind it is in reset: ``pix_ready`` is 0 while the FIFO's write side is, ``bus_ready``
+while the bus domain is, and ``out_valid`` while the core is.
+
+Assert all three resets together after power-up. A reset acts through edges of its clock, so
+``pixel_clk`` and ``bus_clk`` must run while their resets are asserted, and the core clock while
+``core_rst_n`` is.
 
 A reset of one domain alone has these effects.
 
@@ -392,20 +433,34 @@ A reset of one domain alone has these effects.
    * - reset
      - effect
    * - ``pixel_rst_n``
-     - Both sides of the FIFO are emptied; the FIFO's read side is reset through its own synchroniser in
-       the core domain. Words already read continue through the filters, so the frame in progress is
-       cut short. Output is correct again from the next ``out_sof``. The core's settings and the
-       registers are kept.
+     - ``pix_ready`` falls on the third ``pixel_clk`` edge after the assertion (the fourth where the
+       assertion falls too close to an edge), and every word taken until then is kept. The FIFO and
+       the filters keep running, so every word taken before the reset comes out with correct pixels
+       and the frame in progress is cut short. Output is correct again from the next ``out_sof``.
+       The core's settings and the registers are kept.
    * - ``core_rst_n``
-     - The filters, the output and both sides of the FIFO are reset, and the frame in progress is lost.
-       The core's settings return to their reset values and stay so until the next APPLY. An APPLY
-       that is in progress completes once the core leaves reset. The registers are kept.
+     - The filters and the output register are reset at once, and the frame in progress is lost.
+       ``pix_ready`` falls as for a pixel reset. The FIFO's read side keeps running, so the words that
+       the FIFO holds are read into the filters and lost while the core is in reset. Words that it
+       still holds when the core leaves reset come out as words of no frame. The core's settings and
+       the registers are kept, and an APPLY in progress completes while the core is in reset.
    * - ``bus_rst_n``
-     - The registers return to their reset values, and an APPLY in progress is abandoned. The core keeps
-       the settings it has. ``STATUS`` reads 1 after the reset until the core has dropped any
-       acknowledge it still holds.
+     - ``bus_ready`` falls on the third ``bus_clk`` edge after the assertion (the fourth where the
+       assertion falls too close to an edge), and every access taken until then completes, read
+       responses included. The registers return to their reset values on the next edge. An APPLY in
+       progress completes, and the core loads the set that it carries. The core's settings are
+       otherwise kept.
 
-The held set is not reset, so a bus reset can never change the data that the core is capturing.
+``pix_ready`` returns on the fourth ``pixel_clk`` edge after the later of ``pixel_rst_n`` and
+``core_rst_n`` is released (the fifth where the release falls too close to an edge), unless the FIFO is
+full. ``bus_ready`` returns on the fourth ``bus_clk`` edge after ``bus_rst_n`` is released (the fifth
+where the release falls too close to an edge), or later, once an APPLY in progress has completed.
+``bus_rvalid`` is 0 while the bus domain is in reset, because no read is taken then.
+
+Resets that overlap also reset what their domains share. While ``pixel_rst_n`` and ``core_rst_n`` are
+both asserted, both sides of the FIFO are emptied. While ``bus_rst_n`` and ``core_rst_n`` are both
+asserted, the handshake returns to idle, an APPLY in progress is lost, and the core's settings return
+to their reset values until the next APPLY.
 
 Floorplan
 ---------
@@ -503,10 +558,13 @@ five get a leaf buffer of their own. On the 975 ps start's placement, with estim
 the worst clock slew at TT from 124 ps to 47 ps and the five registers' clock arrival from 49 ps to
 10 ps after the median of the output registers.
 
-On the routed start the slew limit is met, but ``out_sof`` and ``out_valid`` still arrive 58.8 ps
-after the mean of the core clock's 34 port registers at SS, against 48.75 ps. The 32 ``out_data``
-registers sit behind a clock gate in the macro tree, while the ungated tree is delayed by eight
-chained delay buffers that the tree builder inserts to meet the insertion delay that it reckons for
-the macro tree's sinks, and the gap is already there when the tree is built (424.7 ps against
-357.8 ps with estimated wires). The tree builder's derate of these buffers, its levels balance and
-leaving out the macros' insertion delay did not close it, so the miss stays open.
+Sign-off measures port skew as the distance of each port register's clock arrival from the mean over
+every register of the clock, against 5% of the period. On the routed 975 ps starts ``out_sof`` and
+``out_valid`` arrived 58.8 ps after that mean at SS, against 48.75 ps. The 32 ``out_data`` registers sit
+behind a clock gate in the macro tree, near the mean, while the ungated tree is delayed by a chain of
+eight delay buffers that the tree builder inserts to meet the insertion delay that it reckons for the
+macro tree's SRAM sinks. The builder's derate of these buffers, its levels balance and leaving out the
+macros' insertion delay did not close the gap. The full-size flow therefore takes the last delay buffer
+ahead of ``out_sof``'s register off the tree once the tree is built, before repair
+(``flow/port_skew.tcl``). It finds the buffer by walking up the register's clock net, and stops the flow
+if there is none.

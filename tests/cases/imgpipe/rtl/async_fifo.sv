@@ -5,6 +5,7 @@ module async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_enable,
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
@@ -40,7 +41,7 @@ module async_fifo #(
     end else begin
       wr_bin_q   <= wr_bin_next;
       wr_gray_q  <= wr_gray_next;
-      wr_ready_q <= wr_gray_next != {~rd_gray_sync[ABITS:ABITS-1], rd_gray_sync[ABITS-2:0]};
+      wr_ready_q <= wr_enable && wr_gray_next != {~rd_gray_sync[ABITS:ABITS-1], rd_gray_sync[ABITS-2:0]};
     end
   end
 

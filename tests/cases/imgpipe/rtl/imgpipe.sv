@@ -44,14 +44,23 @@ module imgpipe
     .clk_out  (clk)
   );
 
-  // reset synchronisers
-  logic pixel_rst_pixel_n, core_rst_pixel_n, core_rst_core_n, pixel_rst_core_n, bus_rst_bus_n;
+  // resets of one domain
+  // The pixel and bus resets act at clock edges, because the FIFO and the APPLY handshake run on
+  // through them. The core's own reset acts at once.
+  logic core_rst_core_n, write_enable, bus_rst_bus_n;
 
-  reset_sync pixel_reset_pixel (.clk(pixel_clk), .rst_in_n(pixel_rst_n), .rst_out_n(pixel_rst_pixel_n));
-  reset_sync core_reset_pixel  (.clk(pixel_clk), .rst_in_n(core_rst_n),  .rst_out_n(core_rst_pixel_n));
-  reset_sync core_reset_core   (.clk(clk),       .rst_in_n(core_rst_n),  .rst_out_n(core_rst_core_n));
-  reset_sync pixel_reset_core  (.clk(clk),       .rst_in_n(pixel_rst_n), .rst_out_n(pixel_rst_core_n));
-  reset_sync bus_reset_bus     (.clk(bus_clk),   .rst_in_n(bus_rst_n),   .rst_out_n(bus_rst_bus_n));
+  reset_sync core_reset_core   (.clk(clk),       .rst_in_n(core_rst_n),               .rst_out_n(core_rst_core_n));
+  sync_reset pixel_reset_write (.clk(pixel_clk), .rst_in_n(pixel_rst_n & core_rst_n), .rst_out_n(write_enable));
+  sync_reset bus_reset_bus     (.clk(bus_clk),   .rst_in_n(bus_rst_n),                .rst_out_n(bus_rst_bus_n));
+
+  // resets of state that two domains share
+  // These assert only while both domains are in reset, so no running logic ever sees them act.
+  logic fifo_rst_pixel_n, fifo_rst_core_n, link_rst_bus_n, link_rst_core_n;
+
+  reset_sync fifo_reset_pixel (.clk(pixel_clk), .rst_in_n(pixel_rst_n | core_rst_n), .rst_out_n(fifo_rst_pixel_n));
+  reset_sync fifo_reset_core  (.clk(clk),       .rst_in_n(pixel_rst_n | core_rst_n), .rst_out_n(fifo_rst_core_n));
+  reset_sync link_reset_bus   (.clk(bus_clk),   .rst_in_n(bus_rst_n | core_rst_n),   .rst_out_n(link_rst_bus_n));
+  reset_sync link_reset_core  (.clk(clk),       .rst_in_n(bus_rst_n | core_rst_n),   .rst_out_n(link_rst_core_n));
 
   // register bus and settings
   settings_t held, settings;
@@ -60,6 +69,7 @@ module imgpipe
   reg_bus registers (
     .bus_clk   (bus_clk),
     .rst_n     (bus_rst_bus_n),
+    .link_rst_n(link_rst_bus_n),
     .bus_req   (bus_req),
     .bus_ready (bus_ready),
     .bus_we    (bus_we),
@@ -74,7 +84,7 @@ module imgpipe
 
   core_settings core_copy (
     .clk      (clk),
-    .rst_n    (core_rst_core_n),
+    .rst_n    (link_rst_core_n),
     .apply_req(apply_req),
     .held     (held),
     .settings (settings),
@@ -86,15 +96,16 @@ module imgpipe
   logic [4:0][W-1:0]  stage_data;
 
   async_fifo #(.WIDTH(W + 1)) input_fifo (
-    .wr_clk  (pixel_clk),
-    .wr_rst_n(pixel_rst_pixel_n & core_rst_pixel_n),
-    .wr_valid(pix_valid),
-    .wr_ready(pix_ready),
-    .wr_data ({pix_sof, pix_data}),
-    .rd_clk  (clk),
-    .rd_rst_n(core_rst_core_n & pixel_rst_core_n),
-    .rd_valid(stage_valid[0]),
-    .rd_data ({stage_sof[0], stage_data[0]})
+    .wr_clk   (pixel_clk),
+    .wr_rst_n (fifo_rst_pixel_n),
+    .wr_enable(write_enable),
+    .wr_valid (pix_valid),
+    .wr_ready (pix_ready),
+    .wr_data  ({pix_sof, pix_data}),
+    .rd_clk   (clk),
+    .rd_rst_n (fifo_rst_core_n),
+    .rd_valid (stage_valid[0]),
+    .rd_data  ({stage_sof[0], stage_data[0]})
   );
 
   // filter stages

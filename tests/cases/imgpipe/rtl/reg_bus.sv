@@ -5,6 +5,7 @@ module reg_bus
 (
   input  logic        bus_clk,
   input  logic        rst_n,
+  input  logic        link_rst_n,
   input  logic        bus_req,
   output logic        bus_ready,
   input  logic        bus_we,
@@ -39,9 +40,9 @@ module reg_bus
   logic        ack_sync, take, write, read, apply, req_next, status;
   logic [15:0] read_value;
 
-  sync_chain #(.RESET_VALUE(1'b1)) ack_synchroniser (
+  sync_chain ack_synchroniser (
     .clk  (bus_clk),
-    .rst_n(rst_n),
+    .rst_n(link_rst_n),
     .d    (apply_ack),
     .q    (ack_sync)
   );
@@ -53,40 +54,48 @@ module reg_bus
   assign req_next = apply | (apply_req_q & ~ack_sync);
   assign status   = apply_req_q | ack_sync;
 
-  // registers and handshake
-  always_ff @(posedge bus_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The bus domain's reset is synchronous, because the held set and the handshake run on through it
+  // and sample the registers and bus_ready. It clears the registers one edge after bus_ready falls,
+  // so that an access taken at that edge completes.
+  always_ff @(posedge bus_clk) begin
+    if (!rst_n && !bus_ready_q) begin
       {ctrl_q, line_len_q, smooth_shift_q, sharp_shift_q, edge_thresh_q,
        smooth_coef_q, sharp_coef_q} <= SETTINGS_RESET;
+    end else if (write) begin
+      case (bus_addr)
+        ADDR_CTRL:         ctrl_q         <= bus_wdata[3:0];
+        ADDR_LINE_LEN:     line_len_q     <= bus_wdata[7:0];
+        ADDR_SMOOTH_SHIFT: smooth_shift_q <= bus_wdata[3:0];
+        ADDR_SHARP_SHIFT:  sharp_shift_q  <= bus_wdata[3:0];
+        ADDR_EDGE_THRESH:  edge_thresh_q  <= bus_wdata[10:0];
+        default: begin
+          for (int k = 0; k < 6; k++) begin
+            if (bus_addr == ADDR_SMOOTH_COEF + 5'(k))
+              smooth_coef_q[k] <= bus_wdata[7:0];
+            if (bus_addr == ADDR_SHARP_COEF + 5'(k))
+              sharp_coef_q[k] <= bus_wdata[7:0];
+          end
+        end
+      endcase
+    end
+  end
+
+  // handshake and port flags
+  // The handshake is reset only with the core's side of it, so a reset of one side alone never
+  // leaves a request or an acknowledge that the other side has not seen.
+  always_ff @(posedge bus_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       apply_req_q  <= 1'b0;
       bus_ready_q  <= 1'b0;
       bus_rvalid_q <= 1'b0;
     end else begin
       apply_req_q  <= req_next;
-      bus_ready_q  <= ~(req_next | ack_sync);
+      bus_ready_q  <= rst_n & ~(req_next | ack_sync);
       bus_rvalid_q <= read;
-      if (write) begin
-        case (bus_addr)
-          ADDR_CTRL:         ctrl_q         <= bus_wdata[3:0];
-          ADDR_LINE_LEN:     line_len_q     <= bus_wdata[7:0];
-          ADDR_SMOOTH_SHIFT: smooth_shift_q <= bus_wdata[3:0];
-          ADDR_SHARP_SHIFT:  sharp_shift_q  <= bus_wdata[3:0];
-          ADDR_EDGE_THRESH:  edge_thresh_q  <= bus_wdata[10:0];
-          default: begin
-            for (int k = 0; k < 6; k++) begin
-              if (bus_addr == ADDR_SMOOTH_COEF + 5'(k))
-                smooth_coef_q[k] <= bus_wdata[7:0];
-              if (bus_addr == ADDR_SHARP_COEF + 5'(k))
-                sharp_coef_q[k] <= bus_wdata[7:0];
-            end
-          end
-        endcase
-      end
     end
   end
 
-  // The held set has no reset, so a bus reset never disturbs a capture
-  // that the core may be making.
+  // The held set has no reset, and changes only with an APPLY taken while the handshake is idle.
   always_ff @(posedge bus_clk) begin
     if (apply)
       held_q <= regs;

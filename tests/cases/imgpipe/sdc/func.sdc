@@ -59,8 +59,12 @@ set_false_path -hold -from $resets
 # crossings
 # every path between two clocks ends in a two-stage synchroniser or in held data that a
 # synchronised flag qualifies, so it is bounded to one period of the receiving clock
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks pixel_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency $pixel_period -from [get_clocks core_clk] -to [get_clocks pixel_clk]
+# The FIFO's Gray pointers cross both ways between pixel_clk and core_clk. Their bits must all
+# arrive within one period of the launching clock, or two codes are in flight at once, so these
+# two crossings take the shorter of the two periods.
+set fifo_bound [expr {min($core_period, $pixel_period)}]
+set_max_delay -ignore_clock_latency $fifo_bound -from [get_clocks pixel_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $fifo_bound -from [get_clocks core_clk] -to [get_clocks pixel_clk]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks bus_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency $bus_period -from [get_clocks core_clk] -to [get_clocks bus_clk]
 # the same paths have no hold check, because their receiving flip-flops sample them

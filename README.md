@@ -163,8 +163,8 @@ Figures name the run that made them; `runs/` holds the records.
    legal, but replay's rule of "the target's flavour at the present size" cannot tell sizes apart
    there. The xp and ICG cells are dont_use and the CKINVDC cells are clock-tree cells, so no pass
    touches them today.
-8. `bus_wdata[15:11]` are never read and `bus_rdata[15:11]` are constant 0, because the widest register
-   has 11 bits. Both are listed under `[[allow]]` in the limits. `STATUS` reads 1 only while
+8. `bus_wdata[15:11]` are never read, and bits 15:11 of every read response are 0, because the widest
+   register has 11 bits. Both are listed under `[[allow]]` in the limits. `STATUS` reads 1 only while
    `bus_ready` is low, so software sees an APPLY only as a held-off access.
 9. The stock flow's power recovery calls `report_power` without a scene, which stops a run with two
    corners. The flow wraps `report_power` to report the slow corner (`flow/pre_grt.tcl`).
