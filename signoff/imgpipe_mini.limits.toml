@@ -37,13 +37,13 @@ load_ff = 5
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*input_fifo.wr_gray_q*", "*input_fifo.wr_bin_q*", "*input_fifo.rd_gray_q*", "*input_fifo.rd_bin_q*", "*registers.apply_req", "*core_copy.apply_ack"]
-reason = "Gray FIFO pointers (synthesis shares the top bit with the binary count) and the four-phase APPLY handshake"
+from = ["*input_fifo.wr_gray_q*", "*input_fifo.wr_bin_q[4]", "*input_fifo.rd_gray_q*", "*input_fifo.rd_bin_q[4]", "*registers.apply_req", "*core_copy.apply_ack"]
+reason = "Gray FIFO pointers, whose top bit synthesis keeps under the binary count's name (wr_bin_q[4], rd_bin_q[4]), and the four-phase APPLY handshake"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*input_fifo.storage_q*", "*registers.held"]
-reason = "FIFO words qualified by the synchronised write pointer; settings held while the request is up"
+reason = "FIFO words qualified by the synchronised write pointer; settings held from the request until the core acknowledges, because an APPLY is only taken while the handshake is idle"
 
 [[crossing]]
 scheme = "reset"

@@ -309,11 +309,6 @@ def fresh_figures(session, config, prefix, logs, names):
     return {name: timing.parse_figures(name, answer) for name, answer in answers.items()}, masters, references
 
 
-# A listed miss: an edited session keeps the I/O reference registers that the sign-off SDC helper chose
-# at load, and a fresh load of the edited layout may choose others (README, known issues). Not strict,
-# because whether the choice moves depends on the build of the start: one build missed by 0.0906 ps,
-# the next passed.
-@pytest.mark.xfail(strict=False, reason="the SDC helper's I/O reference choice differs after edits")
 @pytest.mark.block
 def test_true_up_gives_the_timing_of_a_fresh_session(tmp_path):
     started = time.monotonic()
@@ -358,6 +353,12 @@ def test_true_up_gives_the_timing_of_a_fresh_session(tmp_path):
              f"{after:.4f} ps after the true-up, {time.monotonic() - started:.0f} s in all")
     moved = [f"{name}: {references[name].strip()} against {fresh_references[name].strip()}"
              for name in references if references[name] != fresh_references[name]]
+
+    # A listed miss: an edited session keeps the I/O reference registers that the sign-off SDC helper chose
+    # at load, and a fresh load of the edited layout may choose others (README, known issues). Expect it
+    # only here and only when the choice moved, so that every other fault fails the test.
     if faults and moved:
-        faults[:0] = ["the SDC chose its I/O reference registers at load, and a fresh load chose others:"] + moved
+        progress(f"{len(faults)} figures differ from a fresh session, first {faults[0]}; the I/O reference "
+                 f"registers moved: {'; '.join(moved)}")
+        pytest.xfail("the SDC helper chose other I/O reference registers on a fresh load")
     assert not faults, f"{len(faults)} figures differ from a fresh session:\n" + "\n".join(faults[:20])

@@ -205,7 +205,9 @@ Figures name the run that made them; `runs/` holds the records.
     start's SDC was read, and a fresh load of the edited layout can choose others, which moves every
     port path of that clock a little (0.92 ps on `out_data[0]` at func/FF in the full-size pass of run
     2026-12-21-imgpipe-pass-rounds). `test_true_up.py::test_true_up_gives_the_timing_of_a_fresh_session`
-    fails on it and stays in as an expected failure, not strict. The pass takes its verdict and end
+    expects this failure at its last comparison only, and only when the reference registers moved, so
+    any other fault of the true-up fails it. A remake skipped inside the workers is not caught by it,
+    because in-place and remade cells time within 0.0001 ps of each other on the reduced start. The pass takes its verdict and end
     figures from fresh workers on `result.odb` and notes the largest difference, but its guards during
     the stages use the start's choice.
 21. A route check takes up to 15 GB at full size, and two noise reroutes run side by side
