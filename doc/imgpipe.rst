@@ -314,7 +314,7 @@ Unused bits read 0 and ignore writes. Reserved addresses read 0.
    * - 0x1E
      - ``STATUS``
      - 0
-     - 1
+     - 0
      - read only: 1 while an APPLY is in progress
    * - 0x1F
      - ``APPLY``
@@ -411,11 +411,13 @@ Crossings
 Resets
 ------
 
-Each reset input is asserted asynchronously, and a pulse of any width acts in full. A reset asserted
-again during its release starts the release over. The core's reset acts at once and is released
-through a two-stage reset synchroniser on the core clock. The pixel and bus resets act on their
+Each reset input is asserted asynchronously, and a pulse of any width acts in full. The core's reset
+acts at once and is released through a two-stage reset synchroniser on the core clock, and asserted
+again during its release it starts the release over. The pixel and bus resets act on their
 domains at clock edges, through a synchroniser that asserts and releases on the local clock, because
 the FIFO and the APPLY handshake run on through them and must see no register change between edges.
+A pixel or bus reset asserted again before the second edge of its release starts the release over.
+Asserted again later, it acts as a new reset, so its port can be ready for one cycle in between.
 The FIFO and the handshake are reset only while both domains that share them are in reset, so a reset
 of one domain never leaves one side of them out of step with the other. No port accepts a transfer
 while the logic behind it is in reset: ``pix_ready`` is 0 while the FIFO's write side is, ``bus_ready``

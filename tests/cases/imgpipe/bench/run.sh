@@ -17,6 +17,10 @@ extra_runs=(
   "+test=resets +seed=5 +pixel_ps=1700 +bus_ps=450"
 )
 
+# Checks that reach inside the RTL, bound in here only, because the design files' bench also runs on
+# netlists. +fifo_check makes the bench fail where the check is missing.
+rtl_checks=("$case_dir/bench/imgpipe_fifo_check.sv")
+
 if [ $# -gt 0 ]; then
   designs=("$@")
 else
@@ -63,6 +67,7 @@ EOF
   read -r -a includes <<< "$(sed -n 's/^includes=//p' "$settings")"
   mapfile -t runs < <(sed -n 's/^run=//p' "$settings")
   runs+=("${extra_runs[@]}")
+  sources+=("${rtl_checks[@]}")
   for file in "${sources[@]}"; do
     [ -f "$file" ] || fail "source $file named in $design_file missing"
   done
@@ -89,8 +94,8 @@ EOF
     # Start every flop and memory at random values, as the gate-level runs do
     # shellcheck disable=SC2086
     timeout "$run_timeout" "$object_dir/V$top" +verilator+rand+reset+2 +verilator+seed+7 \
-      $plusargs "+period_ns=$period_ns" 2>&1 | tee "$log" \
-      | grep --line-buffered -E 'ns: (frame|pixel reset|core reset|bus reset|abandoned|register map)|stopped|ERROR|FIGURE' \
+      $plusargs "+period_ns=$period_ns" +fifo_check 2>&1 | tee "$log" \
+      | grep --line-buffered -E 'ns: (frame|pixel|core reset|bus|APPLY|latency|register map)|stopped|ERROR|FIGURE' \
       | head -n 60 | sed -u 's/^/   /'
     status=${PIPESTATUS[0]}
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
