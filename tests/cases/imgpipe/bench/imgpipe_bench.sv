@@ -86,8 +86,12 @@ module imgpipe_bench #(
   endfunction
 
   function automatic void finish_bench(string reason);
-    if (fifo_check_wanted && !imgpipe_check_pkg::fifo_check_bound)
-      error("the FIFO read-side check is not built into this bench");
+    // Count this one here, because error() calls this function, and Verilator's split output
+    // cannot declare the two as mutually recursive.
+    if (fifo_check_wanted && !imgpipe_check_pkg::fifo_check_bound) begin
+      errors++;
+      $display("[%s] ERROR at %0.3f ns: the FIFO read-side check is not built into this bench", NAME, $realtime);
+    end
     errors += imgpipe_check_pkg::fifo_check_errors;
     if (reason != "")
       $display("[%s] stopped: %s", NAME, reason);
