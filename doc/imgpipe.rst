@@ -514,11 +514,12 @@ therefore ends near 63 ps, and the core's worst path takes 975 - 62.9 = 912.1 ps
   pixel input still runs slower than the core in mode ``func``, so the FIFO drains faster than it
   fills. Mode ``pixel`` is not repaired by the flow, and the 15 ps by which ``pixel_clk`` is slower
   than ``core_clk`` covers the difference.
-* The bus logic's worst path (a clock-gate enable in the register file) took 750 - 86.0 = 664.0 ps at
-  the 975 ps start, where the repair did not reach it. Above 664.0 + 65 = 729 ps this path keeps
-  P - 664 ps, which is over 10% of P from 738 ps on. Below 729 ps the repair brings it to its margin,
-  and it ends near 63 ps. At 725 ps the logic alone leaves 61 ps, the repair lifts it to about 63 ps,
-  and the share is about 8.7%.
+* The bus logic's worst path depends on the register file's reset. With the bus reset acting at clock
+  edges, the registers reset through their data inputs, and the worst path (a register's data input)
+  took 725 - 75.5 = 649.5 ps at sign-off on a start built with a 725 ps bus period, where the repair
+  did not reach it (10.4% of the period). Above 649.5 + 65 = 714.5 ps this path keeps P - 649.5 ps,
+  which is over 10% of P from 722 ps on. At 715 ps the logic alone leaves 65.5 ps, about the repair's
+  margin, and the share is about 9.2%.
 
 .. list-table::
    :header-rows: 1
@@ -540,9 +541,9 @@ therefore ends near 63 ps, and the core's worst path takes 975 - 62.9 = 912.1 ps
      - 49.5 to 99
    * - ``bus_clk``
      - ``func`` and ``pixel``
-     - 725
-     - 63 (repaired to the margin)
-     - 36.25 to 72.5
+     - 715
+     - 65 (715 - 649.5)
+     - 35.75 to 71.5
 
 The reduced block runs at core 440 ps, pixel 480 ps and bus 520 ps, with a margin of 25 ps.
 

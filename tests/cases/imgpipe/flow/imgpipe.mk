@@ -4,9 +4,11 @@ export DESIGN_NAME = imgpipe
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
 export SETUP_SLACK_MARGIN = 65
-# Hold repaired to 10 ps on estimated wires ended at 0.5, 0.8 and -1.2 ps at FF on three routed starts,
-# so routing takes up to 11.2 ps of it. A margin of 15 ps keeps it positive.
-export HOLD_SLACK_MARGIN = 15
+# Routing takes hold slack that the repair met on global-route wires: with a margin of 10 ps three
+# routed starts ended at 0.5, 0.8 and -1.2 ps at FF, and with 15 ps one ended at -0.6 ps on an SRAM's
+# data pin, a loss of 9.2 to 15.6 ps. A margin of 22 ps covers the largest loss with the spread of the
+# four to spare.
+export HOLD_SLACK_MARGIN = 22
 
 export DIE_AREA = 0 0 76.68 274.32
 export CORE_AREA = 2.16 2.16 74.52 272.16
