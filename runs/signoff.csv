@@ -13,17 +13,17 @@ imgpipe,setup_slack_ns,0.066869
 imgpipe,synth_cells,55182
 imgpipe,timed_endpoints,16988
 imgpipe,wire_length_um,239293
-imgpipe_mini,bench_cycles,1047
-imgpipe_mini,cell_area_um2,538.979
+imgpipe_mini,bench_cycles,1162
+imgpipe_mini,cell_area_um2,524.953
 imgpipe_mini,core_area_um2,2155.51
 imgpipe_mini,die_area_um2,2575.41
-imgpipe_mini,excepted_endpoints,204
+imgpipe_mini,excepted_endpoints,212
 imgpipe_mini,exceptions,22
-imgpipe_mini,hold_slack_ns,0.010064
+imgpipe_mini,hold_slack_ns,0.008764
 imgpipe_mini,max_delays_ns,1.44
 imgpipe_mini,period_ns,0.44
-imgpipe_mini,power_mw,15.6473
-imgpipe_mini,setup_slack_ns,0.003798
-imgpipe_mini,synth_cells,3366
-imgpipe_mini,timed_endpoints,1966
-imgpipe_mini,wire_length_um,10049.5
+imgpipe_mini,power_mw,16.0444
+imgpipe_mini,setup_slack_ns,0.005883
+imgpipe_mini,synth_cells,3699
+imgpipe_mini,timed_endpoints,1690
+imgpipe_mini,wire_length_um,10277.9

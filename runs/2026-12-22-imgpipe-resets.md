@@ -79,6 +79,20 @@ The reduced start was rebuilt from the mended RTL (`make imgpipe_mini-start`) an
 check of sign-off. The first run failed bench, coverage, mutants, gatesim, power and ir because
 Verilator's split output, which sign-off's bench build uses, could not compile two mutually recursive
 bench functions; the bench was changed at commit 0be0226 and sign-off's bench check then passed.
+The reduced start was then rebuilt once more (the shared `periods.tcl` had changed for the full-size
+block) and judged again with `--record`:
+
+```
+SIGNOFF PASS imgpipe_mini: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+figures: bench_cycles=1162 synth_cells=3699 ... setup_slack_ns=0.005883 hold_slack_ns=0.008764 timed_endpoints=1690
+```
+
+| reduced start | before the mend | mended |
+|---|---|---|
+| cells after synthesis | 3,366 | 3,699 |
+| worst setup slack, func/SS | 3.8 ps | 5.9 ps |
+| worst hold slack | 10.1 ps | 8.8 ps |
+| sign-off | 26 pass | 26 pass |
 
 ## Not run
 
