@@ -518,8 +518,12 @@ therefore ends near 63 ps, and the core's worst path takes 975 - 62.9 = 912.1 ps
   edges, the registers reset through their data inputs, and the worst path (a register's data input)
   took 725 - 75.5 = 649.5 ps at sign-off on a start built with a 725 ps bus period, where the repair
   did not reach it (10.4% of the period). Above 649.5 + 65 = 714.5 ps this path keeps P - 649.5 ps,
-  which is over 10% of P from 722 ps on. At 715 ps the logic alone leaves 65.5 ps, about the repair's
-  margin, and the share is about 9.2%.
+  which is over 10% of P from 722 ps on. At 715 ps the logic alone was expected to leave 65.5 ps,
+  about the repair's margin, or 9.2%. The start built at 715 ps read 72.8 ps (10.2%), because the
+  register's data input had become faster and a clock-gate enable of 642.3 ps was the worst path. Above
+  the repair's reach the share follows the unrepaired logic, which moved by 7 ps between two layouts,
+  so 715 ps misses the window. A period of about 700 ps would put the path under the repair's margin,
+  where it ends near 63 ps (9%), but has not been built.
 
 .. list-table::
    :header-rows: 1
@@ -542,7 +546,7 @@ therefore ends near 63 ps, and the core's worst path takes 975 - 62.9 = 912.1 ps
    * - ``bus_clk``
      - ``func`` and ``pixel``
      - 715
-     - 65 (715 - 649.5)
+     - 72.8 on the routed start (715 - 642.3), outside the window
      - 35.75 to 71.5
 
 The reduced block runs at core 440 ps, pixel 480 ps and bus 520 ps, with a margin of 25 ps.

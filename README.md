@@ -77,12 +77,15 @@ The package says 1.0. The release chain, `make imgpipe-release`, ran from a fres
 dbcea0d with an empty build tree, on a 15-core machine with 47.2 GB of memory and no swap, in 3.44 hours
 (run 2026-12-22-imgpipe-release). It rebuilt the start from RTL, and the result meets all four bars. The
 start fails one sign-off check, clocks, on port skew, so release 1.0 does not meet every requirement.
-Every figure below comes from that run unless another run is named.
+Every figure below comes from that run unless another run is named. Since then the image pipeline's
+RTL has been mended (resets of one domain, the APPLY handshake, the FIFO's pointer bounds; run
+2026-12-22-imgpipe-resets) and its start rebuilt at commit 513e99b (run 2026-12-22-imgpipe-start-mended),
+and the release chain has not been run on that start.
 
 | requirement | state |
 |---|---|
-| start with clocks near their limit | met: worst slow-corner setup slack 7.21% of the period for `core_clk` in func, 8.62% for the core on `pixel_clk` in pixel, 9.22% for `bus_clk` |
-| every sign-off check of the start passes | not met: 25 pass, clocks fails on port skew, 58.8 ps against 48.75 ps (known issue 2) |
+| start with clocks near their limit | met on this start: worst slow-corner setup slack 7.21% of the period for `core_clk` in func, 8.62% for the core on `pixel_clk` in pixel, 9.22% for `bus_clk`. Not met on the start rebuilt since: `bus_clk` 10.17% (known issue 28) |
+| every sign-off check of the start passes | not met on this start: 25 pass, clocks fails on port skew, 58.8 ps against 48.75 ps. Met on the start rebuilt since: 26 pass (run 2026-12-22-imgpipe-start-mended) |
 | leakage at least 15% lower, by sign-off | met: 105,706.2 -> 47,251.6 nW at TT, -55.3% |
 | setup, hold, slew and capacitance no worse | met: WNS and TNS no worse in any of the six scenarios, no hold, slew or capacitance miss before or after |
 | placement legal, no new DRC marker, wirelength within noise | met: placement and routing pass, 0 of 59,816 deck markers over the whole die without a match at the start, wirelength -4.9 um against a noise limit of +6.2 um |
@@ -100,9 +103,9 @@ Figures name the run that made them; `runs/` holds the records.
 | item | state |
 |---|---|
 | specification, user guide, review table | written; the guide was tried on the reduced block from a fresh folder (run 2026-12-21-user-guide-trial) |
-| image pipeline RTL and bench | written; every bench run passes on both sizes |
-| reduced image pipeline start | routed and judged: all 26 sign-off checks that apply pass (`signoff run signoff/imgpipe_mini.toml --record` of 2026-12-21, figures in `runs/signoff.csv`) |
-| full-size image pipeline start | rebuilt at core 975, pixel 990 and bus 725 ps and frozen: core 7.2%, core on `pixel_clk` 8.6% and bus 9.2% of their periods, 25 sign-off checks pass and clocks fails on port skew, 58.8 ps against 48.75 (run 2026-12-21-imgpipe-start-rebuilt). Rebuilt again from RTL by the release chain with the same netlist and figures (run 2026-12-22-imgpipe-release). The 975 ps start of run 2026-12-21-imgpipe-start-975 is superseded |
+| image pipeline RTL and bench | written, and mended for resets of one domain, the APPLY handshake and the FIFO's pointer bounds; every bench run passes on both sizes, and every run fails on the RTL before the mend (run 2026-12-22-imgpipe-resets) |
+| reduced image pipeline start | rebuilt from the mended RTL, routed and judged: all 26 sign-off checks that apply pass (`signoff run signoff/imgpipe_mini.toml --record`, run 2026-12-22-imgpipe-resets, figures in `runs/signoff.csv`) |
+| full-size image pipeline start | rebuilt from the mended RTL at core 975, pixel 990 and bus 715 ps and frozen (sources of commit 48e7e0d): all 26 sign-off checks that apply pass, port skew 35.5 ps against 48.75, FF hold WNS 12.4 ps; core 7.26%, core on `pixel_clk` 8.67% and bus 10.17% of their periods (run 2026-12-22-imgpipe-start-mended, figures in `runs/signoff.csv`). The starts of runs 2026-12-21-imgpipe-start-rebuilt and 2026-12-22-imgpipe-release, built from the RTL before the mend, are superseded, and the tool has not yet run on this one |
 | tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0009 ps on the rebuilt start, every endpoint of every scenario compared (run 2026-12-22-imgpipe-release) |
 | tool: physical stage in routed rounds | full size: two rounds of 22 moves each from two strips, each routed in 246 to 331 s and verified after extraction, then the tool-time budget ended the stage (run 2026-12-22-imgpipe-release); reduced block: 25 rounds, and a dropped round and a replay round by round in `make test-rounds` |
 | tool: guards by scenario and check | the noise run on the first round's 50 nets measured 14.5 ps of setup loss at TT but 2.8 ps of hold loss at FF; one guard for all refused all 7,973 physical candidates (run 2026-12-21-imgpipe-pass-rounds) |
@@ -114,25 +117,19 @@ Figures name the run that made them; `runs/` holds the records.
 
 ## Known issues
 
-1. The full-size image pipeline synthesises to 55,182 cells and places 61,146 after the tree and repair
-   (run 2026-12-21-imgpipe-start-rebuilt), above the planned 48,000. Many of the inverters serve the
-   kit's QN-only flip-flops, and 4,538 cells are hold buffers, 4,179 of them from the tree stage's
-   repair on estimated wires.
-2. The start fails sign-off's clocks check on port skew: `out_sof` and `out_valid` reach their clock
-   58.8 ps after the mean arrival over every register of the core clock at SS, against 48.75 ps (5% of
-   the period). They sit on the tree of ungated registers, which the tree builder delays with eight
-   chained buffers to meet the insertion delay that it reckons for the SRAMs' macro tree. Three
-   settings of the tree builder were tried on the start's placement after the slew was closed (a
-   derate of those buffers, leaving out the macros' insertion delay, and balancing levels), and none
-   closed it (run 2026-12-21-imgpipe-clock-leaf). A fourth fix, a buffer on the `out_data` registers'
-   clock leaves, was routed at full size and left the skew at 58.4 ps, because those registers already
-   sat near the mean, and the routed trial also ended with a 1.2 ps hold miss at FF on an untouched
-   path (run 2026-12-22-imgpipe-port-skew-probe). Taking the SRAMs off the macro tree and hanging them
-   on the register tree by timing brought `out_sof` to 15.9 ps from the mean at the tree stage, against
-   35.1 ps for the start, but was not routed. A fifth fix, the last of the eight delay buffers taken
-   out in `POST_CTS_TCL`, was routed and passed sign-off's parasitics, slack and clocks checks, with a
-   port skew of 28.7 ps (same run). That start is not frozen, its other checks were not run, and the
-   release has not been run on it. The clock slew misses of the 975 ps start are closed.
+1. The full-size image pipeline synthesises to 55,687 cells and has 63,927 after the tree and repair
+   (run 2026-12-22-imgpipe-start-mended), above the planned 48,000. Many of the inverters serve the
+   kit's QN-only flip-flops, and 7,726 cells are hold buffers, 7,262 of them from the tree stage's
+   repair on estimated wires with a margin of 22 ps.
+2. The start of release 1.0 fails sign-off's clocks check on port skew: `out_sof` and `out_valid`
+   reach their clock 58.8 ps after the mean arrival over every register of the core clock at SS,
+   against 48.75 ps (5% of the period), because the tree builder delays the ungated register tree with
+   a chain of delay buffers to meet the SRAMs' insertion delay. Three settings of the tree builder and
+   a buffer on the `out_data` clock leaves did not close it (runs 2026-12-21-imgpipe-clock-leaf and
+   2026-12-22-imgpipe-port-skew-probe). The flow now takes the last delay buffer ahead of `out_sof`'s
+   register off the tree (`flow/port_skew.tcl`), and the start rebuilt since passes the clocks check
+   with 35.5 ps, led by `out_data[25]` (run 2026-12-22-imgpipe-start-mended). The release chain has
+   not been run on that start.
 3. The physical stage's selection is slow at full size. Each round's greedy selection re-times every
    scenario after every batch, and it took 295 s and 395 s of the two rounds of the release run, so the
    12-minute tool-time budget admitted two rounds, 44 moves in all, and left 7,065 of 7,973 physical
@@ -198,7 +195,8 @@ Figures name the run that made them; `runs/` holds the records.
 18. When the start's worst setup slack is negative, the floor of every endpoint at or above it is below
     zero, and a pass may add setup misses while WNS and TNS improve. The bars do not count setup
     misses.
-19. The reduced start's worst slow-corner setup slack is 5.3 ps at func/SS, below the 5% to 10% of the
+19. The reduced start's worst slow-corner setup slack is 5.9 ps at func/SS (run
+    2026-12-22-imgpipe-resets), below the 5% to 10% of the
     440 ps core period that a start must have. Sign-off's slack check, which asks for no negative
     slack, passes.
 20. An edited session keeps the I/O reference registers that sign-off's SDC helper chose when the
@@ -222,8 +220,28 @@ Figures name the run that made them; `runs/` holds the records.
     route check twice, and the wirelength bar then cannot be judged. This happened on the union of 217
     nets of a routed pass on the reduced block, on a corner-spacing marker between two of the rerouted
     nets (run 2026-12-21-user-guide-trial).
-24. The start's fast-corner hold WNS is 0.5 ps, although the flow repairs hold with a 10 ps margin on
-    estimated wires. A rebuild of the start that changed only four clock buffers ended with one hold
-    miss of 1.2 ps at FF on a path that the change does not touch (run
-    2026-12-22-imgpipe-port-skew-probe), so any rebuild of the start can fail sign-off's slack check by
-    routing alone.
+24. Routing takes hold slack that the flow's repair met on global-route wires: with a margin of 10 ps
+    three starts ended at 0.5, 0.8 and -1.2 ps at FF, and with 15 ps one ended at -0.6 ps on an SRAM's
+    data pin (run 2026-12-22-imgpipe-start-mended-725). The full-size flow now repairs hold to 22 ps,
+    and its start ends at 12.4 ps, at the cost of 2,257 more hold buffers than with 15 ps
+    (run 2026-12-22-imgpipe-start-mended).
+25. The FIFO and the APPLY handshake are reset only while both of their domains' resets are asserted,
+    which each side takes from an OR of the two raw resets. A release of one reset within a gate delay
+    of the assertion of the other can make a glitch that resets one side and not the other. The
+    specification asks for all three resets together after power-up, and the bench does not cover the
+    case.
+26. The bench's check that the FIFO's read side changes only at core clock edges
+    (`bench/imgpipe_fifo_check.sv`) reaches inside the RTL, so `bench/run.sh` binds it into its RTL builds
+    only. Sign-off's own bench, gate-level and mutant runs do not include it.
+27. The routed rounds' lane of `make test` (`test_rounds_block.py`) needs three rounds within its
+    reroute budget of 6 minutes. In a `.ci/run` of a fresh clone at commit 9fcf20b, beside a full-size
+    global route, the second round's route took 167.8 s against 72.9 s for the first, the budget then
+    ended the stage after two rounds, and two of the lane's three tests failed. The same run took
+    30.0 minutes in all.
+28. The full-size start rebuilt from the mended RTL keeps 10.17% of `bus_clk`'s 715 ps period as setup
+    slack at SS, outside the 5% to 10% that a start must have (run 2026-12-22-imgpipe-start-mended).
+    Two periods were tried on the mended RTL: 725 ps gave 10.41%, and 715 ps, derived from that run's
+    worst bus path, gave 10.17% because another path became the worst. The bus logic's worst path lies
+    above the repair's margin, so its slack follows the unrepaired logic, which moved by 7 ps between
+    the two layouts. A period near 700 ps, which would bring the path under the repair's margin, has not
+    been built. Sign-off's slack check, which asks for no negative slack, passes.
