@@ -555,8 +555,9 @@ Clock tree
 ----------
 
 The core clock's ungated registers (the output valid and start-of-frame flags, the APPLY synchroniser
-and the reset synchronisers) form a small tree of their own, of 30 sinks. Twenty-five lie near the FIFO
-and five near the output ports, 115 um away. The tree builder splits a tree's sinks into halves by count
+and the reset synchronisers) form a small tree of their own, of 30 sinks in the 975 ps start and 32
+since the resets were mended. In the 975 ps start, 25 lay near the FIFO and five near the output
+ports, 115 um away. The tree builder splits a tree's sinks into halves by count
 by default, and in the 975 ps start it hung the five far registers on a leaf buffer placed beside the
 others. Their clock slew at TT was 84.7 ps against sign-off's 60 ps limit, and their clock arrived
 73 ps after the mean of the port registers, against a port skew limit of 5% of the period. The flow
@@ -574,4 +575,5 @@ macro tree's SRAM sinks. The builder's derate of these buffers, its levels balan
 macros' insertion delay did not close the gap. The full-size flow therefore takes the last delay buffer
 ahead of ``out_sof``'s register off the tree once the tree is built, before repair
 (``flow/port_skew.tcl``). It finds the buffer by walking up the register's clock net, and stops the flow
-if there is none.
+if there is none. On the start rebuilt from the mended RTL the port skew is 35.5 ps, led by
+``out_data[25]``.
