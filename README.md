@@ -105,7 +105,7 @@ Figures name the run that made them; `runs/` holds the records.
 | specification, user guide, review table | written; the guide was tried on the reduced block from a fresh folder (run 2026-12-21-user-guide-trial) |
 | image pipeline RTL and bench | written, and mended for resets of one domain, the APPLY handshake and the FIFO's pointer bounds; every bench run passes on both sizes, and every run fails on the RTL before the mend (run 2026-12-22-imgpipe-resets) |
 | reduced image pipeline start | rebuilt from the mended RTL, routed and judged: all 26 sign-off checks that apply pass (`signoff run signoff/imgpipe_mini.toml --record`, run 2026-12-22-imgpipe-resets, figures in `runs/signoff.csv`) |
-| full-size image pipeline start | rebuilt from the mended RTL at core 975, pixel 990 and bus 715 ps and frozen (sources of commit 48e7e0d): all 26 sign-off checks that apply pass, port skew 35.5 ps against 48.75, FF hold WNS 12.4 ps; core 7.26%, core on `pixel_clk` 8.67% and bus 10.17% of their periods (run 2026-12-22-imgpipe-start-mended, figures in `runs/signoff.csv`). The starts of runs 2026-12-21-imgpipe-start-rebuilt and 2026-12-22-imgpipe-release, built from the RTL before the mend, are superseded, and the tool has not yet run on this one |
+| full-size image pipeline start | rebuilt from the mended RTL at core 975, pixel 990 and bus 715 ps and frozen (sources of commit 48e7e0d): all 26 sign-off checks that apply pass, port skew 35.5 ps against 48.75, FF hold WNS 12.4 ps; core 7.26%, core on `pixel_clk` 8.67% and bus 10.17% of their periods (run 2026-12-22-imgpipe-start-mended, figures in `runs/signoff.csv`). The starts of runs 2026-12-21-imgpipe-start-rebuilt and 2026-12-22-imgpipe-release, built from the RTL before the mend, are superseded, and the tool has run only its start reading on this one, equal to sign-off's within 0.0008 ps |
 | tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0009 ps on the rebuilt start, every endpoint of every scenario compared (run 2026-12-22-imgpipe-release) |
 | tool: physical stage in routed rounds | full size: two rounds of 22 moves each from two strips, each routed in 246 to 331 s and verified after extraction, then the tool-time budget ended the stage (run 2026-12-22-imgpipe-release); reduced block: 25 rounds, and a dropped round and a replay round by round in `make test-rounds` |
 | tool: guards by scenario and check | the noise run on the first round's 50 nets measured 14.5 ps of setup loss at TT but 2.8 ps of hold loss at FF; one guard for all refused all 7,973 physical candidates (run 2026-12-21-imgpipe-pass-rounds) |

@@ -59,6 +59,7 @@ time.
 
 ## Not run
 
-The tool has not been run on this start: the release chain, the correlation of the tool's start
-figures with this sign-off run, and the noise runs are still to do. The whole-die deck was not run on
+The tool's start figures equal this sign-off run's within 0.0008 ps at every endpoint of every
+scenario (`make imgpipe-correlate`: `correlate: PASS, 0 differences over 1 ps`). The tool has not
+otherwise been run on this start: the release chain and the noise runs are still to do. The whole-die deck was not run on
 it; sign-off's drc check sampled 45 of 224 windows.
