@@ -20,8 +20,10 @@ ROUND_FILES = ("round.odb", "round.def", "round.v", "changes.tcl", "rerouted_net
 # physical stage, or nearly every move of this small block would be refused as near_bar.
 # A round of 10 nets routed in 10 to 112 s beside a full-size flow, so 6 minutes of routes give at
 # least three rounds and bound the pass.
+# The reroute budget must hold three rounds: on the reduced start of the mended RTL the first two
+# routes took 66.5 and 166.8 s, and 6 minutes then ended the stage after round 2.
 OPTIONS = {"regions": 3, "round_nets": 10, "batch_nets": 10, "noise_ps": 1.5, "noise_radius_um": 0.5,
-           "reroute_minutes": 6.0, "physical_minutes": 4.0}
+           "reroute_minutes": 8.0, "physical_minutes": 4.0}
 # Round 2 is failed after its extraction, so that round 3 must route from the files of round 1.
 DROPPED = 2
 PASS_TIMEOUT_S = 3600

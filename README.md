@@ -233,14 +233,15 @@ Figures name the run that made them; `runs/` holds the records.
 26. The bench's check that the FIFO's read side changes only at core clock edges
     (`bench/imgpipe_fifo_check.sv`) reaches inside the RTL, so `bench/run.sh` binds it into its RTL builds
     only. Sign-off's own bench, gate-level and mutant runs do not include it.
-27. Two route tests of `make test` depend on how fast the machine routes and selects. The routed rounds'
-    lane (`test_rounds_block.py`) needs three rounds within its reroute budget of 6 minutes, and
-    `test_recover.py::test_failed_route_falls_back` plants its blocked pin on the first downsized cell
-    of the first round. In `.ci/run` of fresh clones beside full-size runs, the rounds' lane ended after
-    two rounds at commit 9fcf20b (the second route took 167.8 s against 72.9 s for the first), and at
-    commit 513e99b the first round selected no downsize, so no pin was planted and the fallback test
-    failed. Both runs took about 30 minutes in all. Alone on the machine the fallback test passed on the
-    same start (262 s).
+27. Two route tests of `make test` depend on how fast the reduced start routes and selects. The routed
+    rounds' lane (`test_rounds_block.py`) needs three rounds within its reroute budget. On the reduced
+    start of the mended RTL its first two routes took 66.5 and 166.8 s, so the budget of 6 minutes
+    ended the stage after two rounds and two of the lane's three tests failed, alone on the machine as
+    well as beside full-size runs (`.ci/run` at commits 9fcf20b and 8d4813f). The budget is now
+    8 minutes. `test_recover.py::test_failed_route_falls_back` plants its blocked pin on the first
+    downsized cell of the first round, and in a `.ci/run` at commit 513e99b beside full-size runs the
+    first round selected no downsize, so no pin was planted and the test failed. Alone on the machine
+    it passed on the same start (262 s).
 28. The full-size start rebuilt from the mended RTL keeps 10.17% of `bus_clk`'s 715 ps period as setup
     slack at SS, outside the 5% to 10% that a start must have (run 2026-12-22-imgpipe-start-mended).
     Two periods were tried on the mended RTL: 725 ps gave 10.41%, and 715 ps, derived from that run's
