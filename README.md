@@ -94,7 +94,7 @@ and the release chain has not been run on that start.
 | tool time under 30 minutes a pass, reroutes aside | met: 22.8 minutes, with 9.6 minutes of ECO routes and their checks |
 | the physical stage against a Vt-only pass | the physical stage adds 241.4 nW at TT by sign-off (47,251.6 against 47,010.2 nW for `ROUTE=0` on the same start, known issue 4) |
 | memory | machine peak 33.4 GB with no swap |
-| `make test` from a fresh clone near 20 minutes | 19.8 minutes at commit 121af29 with nothing heavy beside it, 22.2 minutes at commit 82379af beside a full-size route (known issue 5) |
+| `make test` from a fresh clone near 20 minutes | not met since the RTL mend: 28.0 minutes at commit 9568140 with nothing heavy beside it (19.8 minutes at commit 121af29 before it; known issue 5) |
 
 ## Status
 
@@ -148,7 +148,9 @@ Figures name the run that made them; `runs/` holds the records.
    (1,218 s) with whole-die deck runs beside it: the flow 9.0 minutes and the rounds' lane 11.1. At
    commit 121af29 it took 19.8 minutes (1,188 s): the flow 7.9 minutes and the rounds' lane 11.1. At
    commit 82379af it took 22.2 minutes (1,331 s) with a full-size detailed route and a sign-off run
-   beside it. At commit f827896, before the rounds' lane, it took 14.2 minutes with nothing beside it. `make -j` is not used: under it the flow's
+   beside it. At commit f827896, before the rounds' lane, it took 14.2 minutes with nothing beside it. At commit 9568140, on the mended RTL, it took 28.0 minutes (1,678 s) with nothing heavy beside
+   it: the reduced block's flow 13.4 minutes with the bench beside it, and then the rounds' lane 13.4
+   minutes with its third round, so `make test` is now 8 minutes over the aim. `make -j` is not used: under it the flow's
    own Makefile stops with "No rule to make target 2_1_floorplan.sdc".
 6. The Vt stage can still back out swaps that it cannot charge to a cause. When no swap of a batch lies
    on a failing endpoint's path, on its launch or capture clock path, on a net of a cell of it or on
