@@ -149,7 +149,7 @@ Figures name the run that made them; `runs/` holds the records.
    commit 121af29 it took 19.8 minutes (1,188 s): the flow 7.9 minutes and the rounds' lane 11.1. At
    commit 82379af it took 22.2 minutes (1,331 s) with a full-size detailed route and a sign-off run
    beside it. At commit f827896, before the rounds' lane, it took 14.2 minutes with nothing beside it. At commit 9568140, on the mended RTL, it took 28.0 minutes (1,678 s) with nothing heavy beside
-   it: the reduced block's flow 13.4 minutes with the bench beside it, and then the rounds' lane 13.4
+   it: the reduced block's flow 13.3 minutes with the bench beside it, and then the rounds' lane 13.4
    minutes with its third round, so `make test` is now 8 minutes over the aim. `make -j` is not used: under it the flow's
    own Makefile stops with "No rule to make target 2_1_floorplan.sdc".
 6. The Vt stage can still back out swaps that it cannot charge to a cause. When no swap of a batch lies
