@@ -14,16 +14,16 @@ imgpipe,synth_cells,55687
 imgpipe,timed_endpoints,16712
 imgpipe,wire_length_um,244239
 imgpipe_mini,bench_cycles,1162
-imgpipe_mini,cell_area_um2,524.953
+imgpipe_mini,cell_area_um2,529.108
 imgpipe_mini,core_area_um2,2155.51
 imgpipe_mini,die_area_um2,2575.41
 imgpipe_mini,excepted_endpoints,212
 imgpipe_mini,exceptions,22
-imgpipe_mini,hold_slack_ns,0.008764
+imgpipe_mini,hold_slack_ns,0.008439
 imgpipe_mini,max_delays_ns,1.44
 imgpipe_mini,period_ns,0.44
-imgpipe_mini,power_mw,16.0444
-imgpipe_mini,setup_slack_ns,0.005883
-imgpipe_mini,synth_cells,3699
-imgpipe_mini,timed_endpoints,1690
-imgpipe_mini,wire_length_um,10277.9
+imgpipe_mini,power_mw,16.1328
+imgpipe_mini,setup_slack_ns,0.008074
+imgpipe_mini,synth_cells,3753
+imgpipe_mini,timed_endpoints,1692
+imgpipe_mini,wire_length_um,10274.6

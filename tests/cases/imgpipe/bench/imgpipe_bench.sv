@@ -145,7 +145,8 @@ module imgpipe_bench #(
     void'($value$plusargs("core_ps=%d", core_ps));
     void'($urandom(seed));
     if (test_name != "func" && test_name != "pixel" && test_name != "resets"
-        && test_name != "apply_bus_reset" && test_name != "apply_core_reset")
+        && test_name != "apply_bus_reset" && test_name != "apply_core_reset"
+        && test_name != "bus_reset_short")
       finish_bench({"unknown test ", test_name});
     if (core_ps < 100 || pixel_ps < 100 || bus_ps < 100)
       finish_bench("clock period below 100 ps");
@@ -886,7 +887,8 @@ module imgpipe_bench #(
     values[ADDR_SHARP_SHIFT] = random_shift(sharp_gain);
     if (away)
       for (int address = ADDR_LINE_LEN; address < 31; address++)
-        if (register_mask(5'(address)) != 0 && values[address] == register_reset_value(5'(address))
+        if (register_mask(5'(address)) != 0
+            && (values[address] & register_mask(5'(address))) == register_reset_value(5'(address))
             && !(address == ADDR_LINE_LEN && line_len >= 0))
           values[address] = (values[address] ^ 16'd1) & register_mask(5'(address));
 
@@ -1239,6 +1241,37 @@ module imgpipe_bench #(
       error($sformatf("%0d frames checked around the bus reset, expected 3", frames_checked - checked));
   endtask
 
+  // A bus_rst_n pulse that holds no bus_clk edge must still return every register to its reset
+  // value. Each pulse starts at its own phase of the cycle and ends before the next edge.
+  task automatic bus_reset_short_test();
+    int starts [0:3] = '{10, 35, 60, 85};
+    int widths [0:3] = '{60, 10, 25, 10};
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      note($sformatf("bus reset: a pulse from %0d%% to %0d%% of a bus_clk cycle, registers off their reset values",
+                     starts[pulse], starts[pulse] + widths[pulse]));
+      write_random_settings(-1, $urandom_range(15, 1), -1, 1'b1);
+      for (int address = 0; address < 31; address++)
+        if (register_mask(5'(address)) != 0 && registers[address] == register_reset_value(5'(address)))
+          error($sformatf("register %h holds its reset value before the pulse", 5'(address)));
+      read_all_registers();
+
+      // Pulse with the bus idle and ready
+      @(posedge bus_clk);
+      #(starts[pulse] * bus_ps / 100_000.0);
+      if (!bus_ready || bus_offering || apply_pending)
+        error("the bus was not idle and ready at the bus_rst_n pulse");
+      bus_rst_n = 1'b0;
+      #(widths[pulse] * bus_ps / 100_000.0);
+      bus_rst_n = 1'b1;
+
+      // Expect reset values from the first read, even where bus_ready never fell
+      wait_port_held(BUS_PORT);
+      reset_registers();
+      bus_offer_now = 1'b1;
+      read_all_registers();
+    end
+  endtask
+
   task automatic bus_reset_apply_test();
     int completed = applies_completed;
     note("bus reset with an APPLY in progress");
@@ -1431,6 +1464,8 @@ module imgpipe_bench #(
       end
       "apply_bus_reset":
         apply_bus_reset_test();
+      "bus_reset_short":
+        bus_reset_short_test();
       default:
         apply_core_reset_test();
     endcase

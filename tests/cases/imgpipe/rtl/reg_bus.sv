@@ -35,7 +35,7 @@ module reg_bus
   logic [5:0][7:0] smooth_coef_q, sharp_coef_q;
   settings_t   regs;
   settings_t   held_q;
-  logic        bus_ready_q, bus_rvalid_q, apply_req_q;
+  logic        bus_ready_q, bus_rvalid_q, apply_req_q, clear_q;
   logic [15:0] bus_rdata_q;
   logic        ack_sync, take, write, read, apply, req_next, status;
   logic [15:0] read_value;
@@ -55,10 +55,15 @@ module reg_bus
   assign status   = apply_req_q | ack_sync;
 
   // The bus domain's reset is synchronous, because the held set and the handshake run on through it
-  // and sample the registers and bus_ready. It clears the registers one edge after bus_ready falls,
-  // so that an access taken at that edge completes.
+  // and sample the registers and bus_ready. The registers clear one edge after the reset is seen, so
+  // an access taken at the edge where bus_ready falls completes. A reset held for a single cycle
+  // still clears them, because the clear does not wait on bus_ready.
   always_ff @(posedge bus_clk) begin
-    if (!rst_n && !bus_ready_q) begin
+    clear_q <= ~rst_n;
+  end
+
+  always_ff @(posedge bus_clk) begin
+    if (clear_q) begin
       {ctrl_q, line_len_q, smooth_shift_q, sharp_shift_q, edge_thresh_q,
        smooth_coef_q, sharp_coef_q} <= SETTINGS_RESET;
     end else if (write) begin
