@@ -19,7 +19,7 @@ uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "bus_clk"
-period_ns = 0.715
+period_ns = 0.7
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
