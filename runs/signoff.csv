@@ -1,18 +1,18 @@
 name,figure,value
-imgpipe,bench_cycles,1129
-imgpipe,cell_area_um2,8292.65
+imgpipe,bench_cycles,1014
+imgpipe,cell_area_um2,8334.67
 imgpipe,core_area_um2,19537.2
 imgpipe,die_area_um2,21034.9
 imgpipe,excepted_endpoints,736
 imgpipe,exceptions,22
-imgpipe,hold_slack_ns,0.012423
-imgpipe,max_delays_ns,2.68
+imgpipe,hold_slack_ns,0.00961
+imgpipe,max_delays_ns,2.665
 imgpipe,period_ns,0.975
-imgpipe,power_mw,44.8401
-imgpipe,setup_slack_ns,0.070785
-imgpipe,synth_cells,55687
-imgpipe,timed_endpoints,16712
-imgpipe,wire_length_um,244239
+imgpipe,power_mw,43.6179
+imgpipe,setup_slack_ns,0.075708
+imgpipe,synth_cells,55445
+imgpipe,timed_endpoints,16714
+imgpipe,wire_length_um,242260
 imgpipe_mini,bench_cycles,1162
 imgpipe_mini,cell_area_um2,529.108
 imgpipe_mini,core_area_um2,2155.51
