@@ -3,7 +3,10 @@
 export DESIGN_NAME = imgpipe
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
-export SETUP_SLACK_MARGIN = 65
+# Detailed routing makes repaired paths 10 to 14 ps faster than their global-route estimate, so a
+# margin of 50 ps ends them at 60 to 64 ps, inside 5% to 10% of both the core and the bus period.
+export SETUP_SLACK_MARGIN = 50
+
 # Routing takes hold slack that the repair met on global-route wires: with a margin of 10 ps three
 # routed starts ended at 0.5, 0.8 and -1.2 ps at FF, and with 15 ps one ended at -0.6 ps on an SRAM's
 # data pin, a loss of 9.2 to 15.6 ps. A margin of 22 ps covers the largest loss with the spread of the
