@@ -276,10 +276,10 @@ specification and the record of the full-size pass, and worked cases through the
        10.1% of its period, outside the window, while the bus clock sits at 11.5%.
      - moderate
      - The block's specification derives the three periods together from the repair margin (core 975,
-       pixel 990, bus 715 ps), and the periods are written once. The clocks check is closed by a flow
+       pixel 990, bus 700 ps, margin 50 ps), and the periods are written once. The clocks check is closed by a flow
        setting of the tree builder and a step after the tree that takes one delay buffer off the ungated
        register tree. The start is rebuilt, refrozen and recorded before further work.
      - Start run record: each clock's slack share in its mode, every sign-off check passing.
-     - Start of the mended RTL: every sign-off check passes, port skew 35.5 ps against 48.75 (run
-       2026-12-22-imgpipe-start-mended). Core 7.3%, core on ``pixel_clk`` 8.7%, bus 10.2% at 715 ps,
-       outside the window, open
+     - Start of the mended RTL with a margin of 50 ps: every sign-off check passes, and the slack
+       shares are core 6.6%, core on ``pixel_clk`` 8.0% and bus 9.0% (run
+       2026-12-23-imgpipe-start-margin-50), closed

@@ -496,34 +496,29 @@ Clock periods
 The periods are set so that each clock's worst slow-corner setup slack at sign-off, in the mode in which
 it clocks the most logic, lies between 5% and 10% of its period. The core clocks most logic in mode
 ``func`` on ``core_clk`` and in mode ``pixel`` on ``pixel_clk``, and the bus logic runs on ``bus_clk``
-in both modes. The three periods are derived together, from the flow's repair margin and the per-clock
-reports of the start built at core 975 ps, pixel 1015 ps and bus 750 ps. They are written once, in
-``sdc/periods.tcl``, which both modes' constraints read, so the flow, the pass and sign-off all time
-the same periods.
+in both modes. The three periods are derived together from the flow's setup repair margin, and they
+are written once, in ``sdc/periods.tcl``, which both modes' constraints read, so the flow, the pass and
+sign-off all time the same periods.
 
-The flow repairs setup in mode ``func`` to ``SETUP_SLACK_MARGIN``, 65 ps for the full-size block, and
-repairs it again after power recovery. At 975 ps the repair reached its margin (65.0 ps at global
-route), and sign-off read 62.9 ps after detailed routing. A clock whose logic the repair has to work on
-therefore ends near 63 ps, and the core's worst path takes 975 - 62.9 = 912.1 ps of its period.
+The flow repairs setup in mode ``func`` to ``SETUP_SLACK_MARGIN``, 50 ps for the full-size block, on
+global-route wires, and repairs it again after power recovery. Detailed routing makes the repaired
+paths 10 to 14 ps faster than their global-route estimate (run 2026-12-23-imgpipe-start-bus-700), so a
+clock whose logic the repair works on ends at about 60 to 64 ps of slack.
 
-* ``core_clk`` at 975 ps keeps 62.9 ps, 6.5% of its period.
+* ``core_clk`` at 975 ps keeps about 60 to 64 ps, 6.2% to 6.6% of its period. The start keeps
+  63.9 ps (6.56%), so the core's worst path takes 911.1 ps.
 * In mode ``pixel`` the same core logic runs on ``pixel_clk`` behind the clock select gate. Launch and
-  capture both sit behind the gate, so the gate's delay cancels, and the 975 ps start showed the same
-  912.1 ps of logic (102.9 ps of slack at 1015 ps, 10.1%). The window for ``pixel_clk`` is thus
-  912.1 / 0.95 = 960 ps to 912.1 / 0.90 = 1013 ps. At 990 ps the slack is 77.9 ps, 7.9%, and the
-  pixel input still runs slower than the core in mode ``func``, so the FIFO drains faster than it
-  fills. Mode ``pixel`` is not repaired by the flow, and the 15 ps by which ``pixel_clk`` is slower
-  than ``core_clk`` covers the difference.
-* The bus logic's worst path depends on the register file's reset. With the bus reset acting at clock
-  edges, the registers reset through their data inputs, and the worst path (a register's data input)
-  took 725 - 75.5 = 649.5 ps at sign-off on a start built with a 725 ps bus period, where the repair
-  did not reach it (10.4% of the period). Above 649.5 + 65 = 714.5 ps this path keeps P - 649.5 ps,
-  which is over 10% of P from 722 ps on. At 715 ps the logic alone was expected to leave 65.5 ps,
-  about the repair's margin, or 9.2%. The start built at 715 ps read 72.8 ps (10.2%), because the
-  register's data input had become faster and a clock-gate enable of 642.3 ps was the worst path. Above
-  the repair's reach the share follows the unrepaired logic, which moved by 7 ps between two layouts,
-  so 715 ps misses the window. A period of about 700 ps would put the path under the repair's margin,
-  where it ends near 63 ps (9%), but has not been built.
+  capture both sit behind the gate, so the gate's delay cancels, and the window for ``pixel_clk`` is
+  911.1 / 0.95 = 959 ps to 911.1 / 0.90 = 1012 ps. At 990 ps the start keeps 78.9 ps
+  (7.97%), and the pixel input still runs slower than the core in mode ``func``, so the FIFO drains
+  faster than it fills. Mode ``pixel`` is not repaired by the flow, and the 15 ps by which ``pixel_clk``
+  is slower than ``core_clk`` covers the difference.
+* The bus logic's worst paths start at the bus inputs, whose input delay is 30% of the period, and end
+  at the register file's data inputs and clock-gate enables. Where the repair leaves them, their logic
+  takes about 428 ps beyond the input delay after routing (run 2026-12-22-imgpipe-start-mended), so
+  they keep 0.7 P - 428 ps, which is over 10% of the period from 714 ps on. At 700 ps that is 62 ps,
+  and where the repair works on them they end at 60 to 64 ps, so ``bus_clk`` keeps 8.6% to 9.1% either
+  way. The start keeps 62.9 ps (8.99%).
 
 .. list-table::
    :header-rows: 1
@@ -533,21 +528,25 @@ therefore ends near 63 ps, and the core's worst path takes 975 - 62.9 = 912.1 ps
      - period (ps)
      - expected slack (ps)
      - window (ps)
+     - start's slack (ps)
    * - ``core_clk``
      - ``func``
      - 975
-     - 63 (the margin of 65, less 2 in routing)
+     - 60 to 64 (the margin of 50, and 10 to 14 in routing)
      - 48.75 to 97.5
+     - 63.9
    * - ``pixel_clk``
      - ``pixel``
      - 990
-     - 78 (990 - 912.1)
+     - 990 - 911.1 = 78.9
      - 49.5 to 99
+     - 78.9
    * - ``bus_clk``
      - ``func`` and ``pixel``
-     - 715
-     - 72.8 on the routed start (715 - 642.3), outside the window
-     - 35.75 to 71.5
+     - 700
+     - 60 to 64
+     - 35 to 70
+     - 62.9
 
 The reduced block runs at core 440 ps, pixel 480 ps and bus 520 ps, with a margin of 25 ps.
 
@@ -555,25 +554,21 @@ Clock tree
 ----------
 
 The core clock's ungated registers (the output valid and start-of-frame flags, the APPLY synchroniser
-and the reset synchronisers) form a small tree of their own, of 30 sinks in the 975 ps start and 32
-since the resets were mended. In the 975 ps start, 25 lay near the FIFO and five near the output
-ports, 115 um away. The tree builder splits a tree's sinks into halves by count
-by default, and in the 975 ps start it hung the five far registers on a leaf buffer placed beside the
-others. Their clock slew at TT was 84.7 ps against sign-off's 60 ps limit, and their clock arrived
-73 ps after the mean of the port registers, against a port skew limit of 5% of the period. The flow
-therefore lets the split follow the sinks' places (``-clustering_unbalance_ratio 0.9``), so that the
-five get a leaf buffer of their own. On the 975 ps start's placement, with estimated wires, this took
-the worst clock slew at TT from 124 ps to 47 ps and the five registers' clock arrival from 49 ps to
-10 ps after the median of the output registers.
+and the reset synchronisers) form a small tree of their own. Most of them lie near the FIFO, and five
+lie near the output ports, far from the rest. The tree builder splits a tree's sinks into halves by
+count by default, which hangs the five far registers on a leaf buffer placed beside the others, at the
+end of a long leaf wire whose clock slew is over sign-off's 60 ps limit. The flow therefore lets the
+split follow the sinks' places (``-clustering_unbalance_ratio 0.9``), so that the five get a leaf buffer
+of their own.
 
 Sign-off measures port skew as the distance of each port register's clock arrival from the mean over
-every register of the clock, against 5% of the period. On the routed 975 ps starts ``out_sof`` and
-``out_valid`` arrived 58.8 ps after that mean at SS, against 48.75 ps. The 32 ``out_data`` registers sit
-behind a clock gate in the macro tree, near the mean, while the ungated tree is delayed by a chain of
-eight delay buffers that the tree builder inserts to meet the insertion delay that it reckons for the
-macro tree's SRAM sinks. The builder's derate of these buffers, its levels balance and leaving out the
-macros' insertion delay did not close the gap. The full-size flow therefore takes the last delay buffer
-ahead of ``out_sof``'s register off the tree once the tree is built, before repair
+every register of the clock, against 5% of the period. The 32 ``out_data`` registers sit behind a clock
+gate in the macro tree, near the mean. The tree builder delays the ungated tree with a chain of delay
+buffers to meet the insertion delay that it reckons for the macro tree's SRAM sinks, and that chain
+puts ``out_sof`` and ``out_valid`` beyond the limit. The full-size flow therefore takes the last delay
+buffer ahead of ``out_sof``'s register off the tree once the tree is built, before repair
 (``flow/port_skew.tcl``). It finds the buffer by walking up the register's clock net, and stops the flow
-if there is none. On the start rebuilt from the mended RTL the port skew is 35.5 ps, led by
-``out_data[25]``.
+if there is none.
+
+On the start, the worst clock slew at TT is 49.8 ps, and the core clock's port skew at SS is 30.5 ps
+against 48.75 ps, led by ``out_data[0]``.

@@ -1,18 +1,18 @@
 name,figure,value
 imgpipe,bench_cycles,1014
-imgpipe,cell_area_um2,8334.67
+imgpipe,cell_area_um2,8327.31
 imgpipe,core_area_um2,19537.2
 imgpipe,die_area_um2,21034.9
 imgpipe,excepted_endpoints,736
 imgpipe,exceptions,22
-imgpipe,hold_slack_ns,0.00961
+imgpipe,hold_slack_ns,0.009661
 imgpipe,max_delays_ns,2.665
 imgpipe,period_ns,0.975
-imgpipe,power_mw,43.6179
-imgpipe,setup_slack_ns,0.075708
+imgpipe,power_mw,43.6046
+imgpipe,setup_slack_ns,0.062933
 imgpipe,synth_cells,55445
 imgpipe,timed_endpoints,16714
-imgpipe,wire_length_um,242260
+imgpipe,wire_length_um,242111
 imgpipe_mini,bench_cycles,1162
 imgpipe_mini,cell_area_um2,529.108
 imgpipe_mini,core_area_um2,2155.51

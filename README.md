@@ -79,13 +79,15 @@ dbcea0d with an empty build tree, on a 15-core machine with 47.2 GB of memory an
 start fails one sign-off check, clocks, on port skew, so release 1.0 does not meet every requirement.
 Every figure below comes from that run unless another run is named. Since then the image pipeline's
 RTL has been mended (resets of one domain, the APPLY handshake, the FIFO's pointer bounds; run
-2026-12-22-imgpipe-resets) and its start rebuilt at commit 513e99b (run 2026-12-22-imgpipe-start-mended),
-and the release chain has not been run on that start.
+2026-12-22-imgpipe-resets; a bus reset pulse with no `bus_clk` edge inside it, run
+2026-12-23-imgpipe-bus-reset), `bus_clk` runs at 700 ps with a setup margin of 50 ps, and the start was
+rebuilt from the sources of commit 4f2d4ac (run 2026-12-23-imgpipe-start-margin-50). The release chain has
+not been run on that start.
 
 | requirement | state |
 |---|---|
-| start with clocks near their limit | met on this start: worst slow-corner setup slack 7.21% of the period for `core_clk` in func, 8.62% for the core on `pixel_clk` in pixel, 9.22% for `bus_clk`. Not met on the start rebuilt since: `bus_clk` 10.17% (known issue 28) |
-| every sign-off check of the start passes | not met on this start: 25 pass, clocks fails on port skew, 58.8 ps against 48.75 ps. Met on the start rebuilt since: 26 pass (run 2026-12-22-imgpipe-start-mended) |
+| start with clocks near their limit | met on this start: worst slow-corner setup slack 7.21% of the period for `core_clk` in func, 8.62% for the core on `pixel_clk` in pixel, 9.22% for `bus_clk`. Met on the start rebuilt since: 6.56%, 7.97% and 8.99% (run 2026-12-23-imgpipe-start-margin-50) |
+| every sign-off check of the start passes | not met on this start: 25 pass, clocks fails on port skew, 58.8 ps against 48.75 ps. Met on the start rebuilt since: 26 pass (run 2026-12-23-imgpipe-start-margin-50) |
 | leakage at least 15% lower, by sign-off | met: 105,706.2 -> 47,251.6 nW at TT, -55.3% |
 | setup, hold, slew and capacitance no worse | met: WNS and TNS no worse in any of the six scenarios, no hold, slew or capacitance miss before or after |
 | placement legal, no new DRC marker, wirelength within noise | met: placement and routing pass, 0 of 59,816 deck markers over the whole die without a match at the start, wirelength -4.9 um against a noise limit of +6.2 um |
@@ -103,9 +105,9 @@ Figures name the run that made them; `runs/` holds the records.
 | item | state |
 |---|---|
 | specification, user guide, review table | written; the guide was tried on the reduced block from a fresh folder (run 2026-12-21-user-guide-trial) |
-| image pipeline RTL and bench | written, and mended for resets of one domain, the APPLY handshake and the FIFO's pointer bounds; every bench run passes on both sizes, and every run fails on the RTL before the mend (run 2026-12-22-imgpipe-resets) |
-| reduced image pipeline start | rebuilt from the mended RTL, routed and judged: all 26 sign-off checks that apply pass (`signoff run signoff/imgpipe_mini.toml --record`, run 2026-12-22-imgpipe-resets, figures in `runs/signoff.csv`) |
-| full-size image pipeline start | rebuilt from the mended RTL at core 975, pixel 990 and bus 715 ps and frozen (sources of commit 48e7e0d): all 26 sign-off checks that apply pass, port skew 35.5 ps against 48.75, FF hold WNS 12.4 ps; core 7.26%, core on `pixel_clk` 8.67% and bus 10.17% of their periods (run 2026-12-22-imgpipe-start-mended, figures in `runs/signoff.csv`). The starts of runs 2026-12-21-imgpipe-start-rebuilt and 2026-12-22-imgpipe-release, built from the RTL before the mend, are superseded, and the tool has run only its start reading on this one, equal to sign-off's within 0.0008 ps |
+| image pipeline RTL and bench | written, and mended for resets of one domain, the APPLY handshake and the FIFO's pointer bounds (run 2026-12-22-imgpipe-resets) and for bus reset pulses with no `bus_clk` edge inside them (run 2026-12-23-imgpipe-bus-reset); every bench run passes on both sizes, and the runs written for each mend fail on the RTL before it |
+| reduced image pipeline start | rebuilt from the mended RTL, routed and judged: all 26 sign-off checks that apply pass, setup WNS 8.1 ps, hold WNS 8.4 ps (`make imgpipe_mini-signoff-start NOFLOW=1 RECORD=1`, run 2026-12-23-imgpipe-bus-reset, figures in `runs/signoff.csv`) |
+| full-size image pipeline start | rebuilt from the mended RTL at core 975, pixel 990 and bus 700 ps with a setup margin of 50 ps, and frozen (sources of commit 4f2d4ac): all 26 sign-off checks that apply pass, port skew 30.5 ps against 48.75, FF hold WNS 9.7 ps; core 6.56%, core on `pixel_clk` 7.97% and bus 8.99% of their periods (run 2026-12-23-imgpipe-start-margin-50, figures in `runs/signoff.csv`). The starts built before it are superseded, and the tool has run only its start reading on this one, equal to sign-off's within 0.0005 ps |
 | tool: check, Vt stage, change list, replay, report | run end to end on both sizes; start figures equal sign-off's within 0.0009 ps on the rebuilt start, every endpoint of every scenario compared (run 2026-12-22-imgpipe-release) |
 | tool: physical stage in routed rounds | full size: two rounds of 22 moves each from two strips, each routed in 246 to 331 s and verified after extraction, then the tool-time budget ended the stage (run 2026-12-22-imgpipe-release); reduced block: 25 rounds, and a dropped round and a replay round by round in `make test-rounds` |
 | tool: guards by scenario and check | the noise run on the first round's 50 nets measured 14.5 ps of setup loss at TT but 2.8 ps of hold loss at FF; one guard for all refused all 7,973 physical candidates (run 2026-12-21-imgpipe-pass-rounds) |
@@ -117,10 +119,10 @@ Figures name the run that made them; `runs/` holds the records.
 
 ## Known issues
 
-1. The full-size image pipeline synthesises to 55,687 cells and has 63,927 after the tree and repair
-   (run 2026-12-22-imgpipe-start-mended), above the planned 48,000. Many of the inverters serve the
-   kit's QN-only flip-flops, and 7,726 cells are hold buffers, 7,262 of them from the tree stage's
-   repair on estimated wires with a margin of 22 ps.
+1. The full-size image pipeline synthesises to 55,445 cells and has 64,320 after the tree and repair
+   (run 2026-12-23-imgpipe-start-margin-50), above the planned 48,000. Many of the inverters serve the
+   kit's QN-only flip-flops, and 8,072 instances are hold buffers from the repairs with a hold margin
+   of 22 ps.
 2. The start of release 1.0 fails sign-off's clocks check on port skew: `out_sof` and `out_valid`
    reach their clock 58.8 ps after the mean arrival over every register of the core clock at SS,
    against 48.75 ps (5% of the period), because the tree builder delays the ungated register tree with
@@ -128,7 +130,7 @@ Figures name the run that made them; `runs/` holds the records.
    a buffer on the `out_data` clock leaves did not close it (runs 2026-12-21-imgpipe-clock-leaf and
    2026-12-22-imgpipe-port-skew-probe). The flow now takes the last delay buffer ahead of `out_sof`'s
    register off the tree (`flow/port_skew.tcl`), and the start rebuilt since passes the clocks check
-   with 35.5 ps, led by `out_data[25]` (run 2026-12-22-imgpipe-start-mended). The release chain has
+   with 30.5 ps, led by `out_data[0]` (run 2026-12-23-imgpipe-start-margin-50). The release chain has
    not been run on that start.
 3. The physical stage's selection is slow at full size. Each round's greedy selection re-times every
    scenario after every batch, and it took 295 s and 395 s of the two rounds of the release run, so the
@@ -150,7 +152,9 @@ Figures name the run that made them; `runs/` holds the records.
    commit 82379af it took 22.2 minutes (1,331 s) with a full-size detailed route and a sign-off run
    beside it. At commit f827896, before the rounds' lane, it took 14.2 minutes with nothing beside it. At commit 9568140, on the mended RTL, it took 28.0 minutes (1,678 s) with nothing heavy beside
    it: the reduced block's flow 13.3 minutes with the bench beside it, and then the rounds' lane 13.4
-   minutes with its third round, so `make test` is now 8 minutes over the aim. `make -j` is not used: under it the flow's
+   minutes with its third round, so `make test` is now 8 minutes over the aim. At commit fc58b83 it took 37.3 minutes (2,235 s)
+   with the full-size flow's global route beside it: the reduced flow 18.2 minutes and the rounds'
+   lane 17.2. `make -j` is not used: under it the flow's
    own Makefile stops with "No rule to make target 2_1_floorplan.sdc".
 6. The Vt stage can still back out swaps that it cannot charge to a cause. When no swap of a batch lies
    on a failing endpoint's path, on its launch or capture clock path, on a net of a cell of it or on
@@ -197,8 +201,8 @@ Figures name the run that made them; `runs/` holds the records.
 18. When the start's worst setup slack is negative, the floor of every endpoint at or above it is below
     zero, and a pass may add setup misses while WNS and TNS improve. The bars do not count setup
     misses.
-19. The reduced start's worst slow-corner setup slack is 5.9 ps at func/SS (run
-    2026-12-22-imgpipe-resets), below the 5% to 10% of the
+19. The reduced start's worst slow-corner setup slack is 8.1 ps at func/SS (run
+    2026-12-23-imgpipe-bus-reset), below the 5% to 10% of the
     440 ps core period that a start must have. Sign-off's slack check, which asks for no negative
     slack, passes.
 20. An edited session keeps the I/O reference registers that sign-off's SDC helper chose when the
@@ -224,9 +228,10 @@ Figures name the run that made them; `runs/` holds the records.
     nets (run 2026-12-21-user-guide-trial).
 24. Routing takes hold slack that the flow's repair met on global-route wires: with a margin of 10 ps
     three starts ended at 0.5, 0.8 and -1.2 ps at FF, and with 15 ps one ended at -0.6 ps on an SRAM's
-    data pin (run 2026-12-22-imgpipe-start-mended-725). The full-size flow now repairs hold to 22 ps,
-    and its start ends at 12.4 ps, at the cost of 2,257 more hold buffers than with 15 ps
-    (run 2026-12-22-imgpipe-start-mended).
+    data pin (run 2026-12-22-imgpipe-start-mended-725). The full-size flow now repairs hold to 22 ps.
+    Its starts ended at 12.4 ps (run 2026-12-22-imgpipe-start-mended) and 9.7 ps (run
+    2026-12-23-imgpipe-start-margin-50). In the first of them the margin cost 2,257 more hold buffers
+    than 15 ps did.
 25. The FIFO and the APPLY handshake are reset only while both of their domains' resets are asserted,
     which each side takes from an OR of the two raw resets. A release of one reset within a gate delay
     of the assertion of the other can make a glitch that resets one side and not the other. The
@@ -244,10 +249,9 @@ Figures name the run that made them; `runs/` holds the records.
     downsized cell of the first round, and in a `.ci/run` at commit 513e99b beside full-size runs the
     first round selected no downsize, so no pin was planted and the test failed. Alone on the machine
     it passed on the same start (262 s).
-28. The full-size start rebuilt from the mended RTL keeps 10.17% of `bus_clk`'s 715 ps period as setup
-    slack at SS, outside the 5% to 10% that a start must have (run 2026-12-22-imgpipe-start-mended).
-    Two periods were tried on the mended RTL: 725 ps gave 10.41%, and 715 ps, derived from that run's
-    worst bus path, gave 10.17% because another path became the worst. The bus logic's worst path lies
-    above the repair's margin, so its slack follows the unrepaired logic, which moved by 7 ps between
-    the two layouts. A period near 700 ps, which would bring the path under the repair's margin, has not
-    been built. Sign-off's slack check, which asks for no negative slack, passes.
+28. `bus_clk`'s setup slack share is met on the start of run 2026-12-23-imgpipe-start-margin-50
+    (8.99% of 700 ps). Three periods with a setup margin of 65 ps missed it: 725 ps gave 10.41%, 715 ps
+    10.17% and 700 ps 11.26% (runs 2026-12-22-imgpipe-start-mended-725, 2026-12-22-imgpipe-start-mended
+    and 2026-12-23-imgpipe-start-bus-700), because detailed routing ends a repaired path 10 to 14 ps
+    above the margin, over 10% of any bus period short enough to bring the bus paths under the repair.
+    The margin is now 50 ps, and the derivation is in the image pipeline's specification, Clock periods.
