@@ -255,3 +255,7 @@ Figures name the run that made them; `runs/` holds the records.
     and 2026-12-23-imgpipe-start-bus-700), because detailed routing ends a repaired path 10 to 14 ps
     above the margin, over 10% of any bus period short enough to bring the bus paths under the repair.
     The margin is now 50 ps, and the derivation is in the image pipeline's specification, Clock periods.
+29. `runs/imgpipe-placement.png` is the placement of the start of run 2026-12-22-imgpipe-start-mended,
+    which has the same floorplan as the start that stands. On this machine's OpenROAD,
+    `scripts/placement_picture.tcl` draws the power straps and the macros but no standard cells, so the
+    picture was not redrawn (run 2026-12-23-imgpipe-start-margin-50).
