@@ -96,7 +96,7 @@ not been run on that start.
 | tool time under 30 minutes a pass, reroutes aside | met: 22.8 minutes, with 9.6 minutes of ECO routes and their checks |
 | the physical stage against a Vt-only pass | the physical stage adds 241.4 nW at TT by sign-off (47,251.6 against 47,010.2 nW for `ROUTE=0` on the same start, known issue 4) |
 | memory | machine peak 33.4 GB with no swap |
-| `make test` from a fresh clone near 20 minutes | not met since the RTL mend: 28.0 minutes at commit 9568140 with nothing heavy beside it (19.8 minutes at commit 121af29 before it; known issue 5) |
+| `make test` from a fresh clone near 20 minutes | not met since the RTL mend: 30.5 minutes at commit e9c8e1c and 28.0 minutes at commit 9568140, with nothing heavy beside it (19.8 minutes at commit 121af29 before it; known issue 5) |
 
 ## Status
 
@@ -154,7 +154,8 @@ Figures name the run that made them; `runs/` holds the records.
    it: the reduced block's flow 13.3 minutes with the bench beside it, and then the rounds' lane 13.4
    minutes with its third round, so `make test` is now 8 minutes over the aim. At commit fc58b83 it took 37.3 minutes (2,235 s)
    with the full-size flow's global route beside it: the reduced flow 18.2 minutes and the rounds'
-   lane 17.2. `make -j` is not used: under it the flow's
+   lane 17.2. At commit e9c8e1c, with nothing heavy beside it, it took 30.5 minutes (1,832 s): the
+   reduced flow 13.6 minutes and the rounds' lane 15.5. `make -j` is not used: under it the flow's
    own Makefile stops with "No rule to make target 2_1_floorplan.sdc".
 6. The Vt stage can still back out swaps that it cannot charge to a cause. When no swap of a batch lies
    on a failing endpoint's path, on its launch or capture clock path, on a net of a cell of it or on
